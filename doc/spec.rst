@@ -1,0 +1,571 @@
+.. ===========================================================================
+.. spec.rst : Cashmere-BWA block specification
+.. ===========================================================================
+
+==================================
+Cashmere-BWA block specification
+==================================
+
+1. Design
+=========
+
+Cashmere-BWA is the receive-side OSU bandwidth-adjustment engine of one 100G
+line port. It takes OSU frames from the demapper, stores the payload of each
+service in a ring buffer of 384 bytes, and sends the payload to the client side
+at a rate regenerated from the payload counts of the frames. Resize requests
+carried in frame headers are answered on the reverse-overhead port, and the new
+rate is taken into use at the frame that the far end marks, so that no byte is
+lost or repeated. Control and status pass over a byte-wide ring on a clock of
+its own.
+
+The block is one flat level, ``cashmere_bwa``, implemented in ASAP7 with the
+signed-off corners SS (0.63 V, 100 C), TT and FF. The core clock runs at
+850 MHz (1.176 ns). Each direction carries one 16-byte beat per cycle, which is
+108.8 Gb/s against a container payload of 104.4 Gb/s.
+
+The parameter ``SERVICES`` sets the number of services, 256 planned and 192 to
+256 accepted. Memories keep their full size at any value. The per-service
+registers of the picker, the enable register and the sweep length follow
+``SERVICES``. The initialization sweep always writes all 256 rows.
+
+2. Frame and buffer format
+==========================
+
+2.1 Line blocks
+---------------
+
+A line beat is 16 bytes. Twelve beats form one block of 192 bytes, which is one
+OSU frame. ``line_start`` is high on beat 0, the header. Beats 1 to 11 are
+payload slots, and the payload count gives how many of them, from beat 1
+upwards, hold payload. The header fields are listed below. Bits not listed are
+stored with the frame and otherwise ignored.
+
+.. table:: Header beat fields
+
+   =========  ==============  ===================================================
+   Bits       Field           Meaning
+   =========  ==============  ===================================================
+   7:0        service         service number, 0 to 255
+   11:8       count           payload beats in the block, 0 to 11 valid
+   12         mark            take the accepted pending rate into use here
+   13         request         resize request present
+   23:16      tag             request tag, returned in the answer
+   47:24      rate            requested rate, beats per sweep, 8.16 fixed point
+   =========  ==============  ===================================================
+
+Every block is exactly twelve beats. ``line_valid`` may be low between beats.
+The receiver counts beat positions 0 to 11. At position 0 a beat with
+``line_start`` low is discarded, counted as a framing error, and the position
+stays at 0. At positions 1 to 11 ``line_start`` is ignored, and a beat with it
+high is counted as a framing error and taken as the payload beat of that
+position. A misaligned demapper is therefore followed again from its next
+block that starts at position 0.
+
+2.2 Buffer
+----------
+
+The buffer holds twelve single-port banks of 256 words of 256 bits. The row is
+the service and the bank is the word position, so each service owns twelve
+words, that is two frame slots. Slot 0 lies in banks 0 to 5 and slot 1 in
+banks 6 to 11. Beats 2k and 2k+1 of a block form word k, which is written to
+bank 6s+k of slot s in one access. The header is beat 0, so it shares word 0
+with payload beat 1. Beat 2k sits in bits 127:0 of the word and beat 2k+1 in
+bits 255:128.
+
+Only the words that hold payload are written, that is words 0 to
+floor(count/2). A block with count 0 writes no word and does not change the
+slot. Every write is a whole word, so no write mask is needed. The writer of a
+service alternates slots, and the reader drains the counted beats of one slot
+before it moves to the other.
+
+3. Pipelines
+============
+
+Edges are numbered rising edges of ``core_clk``. A register "at edge n" takes
+its new value at that edge.
+
+3.1 Write path
+--------------
+
+The write path is fixed. A bank word is written exactly four edges after its
+odd beat is captured at the pin, and its bank is known three edges before the
+write.
+
+.. table:: Write pipeline of a beat captured at edge E
+
+   =====  =======  ==============================================================
+   Stage  Edge     Action
+   =====  =======  ==============================================================
+   W0     E        pin register captures the beat (``line_valid`` and
+                   ``line_ready`` high)
+   W1     E+1      header: fields checked, accept or drop registered. Payload:
+                   odd beat paired with the held even beat, write request
+                   registered with its bank, row and word
+   W2     E+2      write request moves toward the banks
+   W3     E+3      write request at the bank inputs
+   W4     E+4      bank captures the word
+   =====  =======  ==============================================================
+
+The W1 write request register is the write-bank input of the picker. A header
+at W1 is also the start of the header pipeline (3.3).
+
+3.2 Read path
+-------------
+
+Let X be the edge at which the picker's inputs are loaded: the per-service
+state and the W1 write-bank register. The beat reaches the client port four
+edges later.
+
+.. table:: Read pipeline
+
+   =====  =======  ==============================================================
+   Stage  Edge     Action
+   =====  =======  ==============================================================
+   R0     X+1      picker grants one service. The grant register holds the
+                   service, bank, half and class, and the service's state is
+                   advanced at the same edge
+   R1     X+2      row address, bank one-hot and half registered for the banks
+   R2     X+3      bank clocked with the read (write has priority at the bank)
+   R3     X+4      half select at the bank, bank select across the strip,
+                   client register loaded
+   R4              ``client_valid``, ``client_service`` and ``client_data``
+                   show the beat from edge X+4
+   =====  =======  ==============================================================
+
+The bank of a read is therefore clocked at X+3, the same edge as a write whose
+bank was registered at W1 on edge X. The picker skips every service whose next
+read bank equals that write bank, so a bank never sees a read and a write on
+one edge. The count loop counts a beat as drained at its grant. The pipeline
+from grant to client port stays within six cycles, so one spare register after
+the bank select can be added if placed timing needs it.
+
+3.3 Header pipeline
+-------------------
+
+An accepted header registered at W1 on edge H starts one pass through the count
+loop and the adjustment unit. Both read their memories on edge H+1 and write
+their results no later than edge H+10. Every header is followed by eleven
+beats, so the next header of any service reaches W1 at H+12 or later. All state
+written by one header is therefore in memory before the next header of the
+same service is read, and the header pipeline needs no bypass. A dropped
+header enters neither unit.
+
+4. Units
+========
+
+4.1 Line receiver (``bwa_line_rx``)
+-----------------------------------
+
+The line receiver holds the pin registers, the beat position counter, the
+header check and the word pairing. A header is checked at W1 in the order
+below, and the first rule that holds decides. A dropped block is counted once
+in the named counter, and no memory or per-service state is touched by it.
+
+.. table:: Header checks at W1
+
+   ====  ==================================================  ====================
+   Rule  Condition                                           Outcome
+   ====  ==================================================  ====================
+   1     service >= ``SERVICES`` or count > 11               drop, malformed
+   2     service not enabled                                 drop, disabled
+   3     count > 0 and the target slot holds a complete      drop, slot full
+         frame that the reader has not started
+   4     otherwise                                           accept
+   ====  ==================================================  ====================
+
+The target slot is the service's write slot. Rule 3 uses the picker state of
+edge E, so a frame that the reader starts on edge E+1 still counts as not
+started. An accepted header with count above 0 flips the write slot and marks
+the service's frame as incoming. When the last payload word (word
+floor(count/2)) reaches W1, the frame is complete, and the picker marks the
+slot full with its count and clears the incoming flag. The accept and the
+completion are registered at W1 and the picker applies them on the next edge,
+so the first read of a frame reaches its bank after the last word is written.
+An accepted header is counted as an accepted frame, whatever its count.
+
+``line_ready`` is a register at the pin. It is high exactly when the core
+domain is out of reset and initialized.
+
+4.2 Picker (``bwa_picker``)
+---------------------------
+
+The picker keeps the per-service state below, and grants one service a 16-byte
+read each cycle.
+
+.. table:: Per-service picker state
+
+   ==========  =====  ==========================================================
+   Register    Bits   Meaning
+   ==========  =====  ==========================================================
+   wr_slot     1      slot of the next accepted frame
+   incoming    1      a frame is accepted and not yet complete
+   full        2      per slot: complete frame that the reader has not started
+   count       2x4    per slot: payload count of the complete frame
+   rd_slot     1      slot that the reader drains
+   reading     1      the reader has started the frame in rd_slot
+   rd_beat     4      next beat to read, 1 to 11
+   rd_left     4      beats of the started frame still to read
+   credit      9      read credits, saturating at 511
+   ==========  =====  ==========================================================
+
+A service has a frame when ``reading`` is set or ``full[rd_slot]`` is set. Its
+next read is beat ``rd_beat`` of the started frame, or beat 1 of the frame in
+``rd_slot``. Beat b of slot s lies in bank 6s + b/2, half b mod 2 (half 1 is
+bits 255:128).
+
+Three classes compete for the grant, in fixed priority:
+
+.. table:: Grant classes
+
+   ========  ===============================================================
+   Class     Condition
+   ========  ===============================================================
+   critical  reading, incoming, and the incoming frame is written into
+             ``rd_slot`` (the writer follows the reader in one slot)
+   urgent    has a frame, and ``full`` of the other slot or incoming is set
+   credit    has a frame and credit is above 0
+   ========  ===============================================================
+
+Within a class the choice is round robin over the services, from the one after
+the last grant. A service is skipped when its next read bank equals the W1
+write bank. Critical and urgent grants ignore credit, and both are counted as
+urgent grants. A grant takes one credit when credit is above 0.
+
+A grant of beat 1 clears ``full[rd_slot]`` and sets ``reading`` with
+``rd_left`` equal to count minus one. A grant of the last beat clears
+``reading`` and flips ``rd_slot``. A frame of count 1 is finished by its first
+grant. Credit is held at zero in every cycle in which the service has no
+frame, so credit earned during a gap cannot turn into a burst.
+
+The urgent class rises as soon as the header of the next frame is accepted,
+not when that frame completes, so a full-rate service is drained before its
+third frame is checked. The critical class protects the started frame that a
+new frame overwrites in the same slot. Its words are written from four edges
+after the header's W1, two edges apart. The picker takes the accept one edge
+after W1, and a critical reader that then reads one beat per cycle stays at
+least one edge ahead of the writer. Only one
+frame is incoming at a time, apart from a two-cycle overlap at block
+boundaries, so at most one service is critical at a time in steady state.
+
+The picker also answers the count loop's fill query: the payload beats held by
+a service (``rd_left`` of the started frame plus the counts of full slots) at
+the header's W1 edge, registered two edges later.
+
+4.3 Buffer (``bwa_buffer``)
+---------------------------
+
+The buffer holds the twelve bank wrappers, the per-bank address and enable
+multiplexers (write wins), the half select at each bank and the bank select.
+Read data of a bank that was not read in that cycle is never selected.
+
+4.4 Sweep (``bwa_sweep``)
+-------------------------
+
+The sweep visits one service per cycle, in order from 0 to ``SERVICES`` - 1,
+and adds the active rate to the phase. The overflow, the integer part of the
+sum, is added to the service's credit.
+
+.. table:: Sweep word (register files, service n in file n mod 2, row n/2)
+
+   ======  =============  =====================================================
+   Bits    Field          Written by
+   ======  =============  =====================================================
+   15:0    phase          sweep, every visit
+   39:16   active rate    count loop, each accepted header
+   63:40   pending rate   adjustment unit, each accepted request
+   ======  =============  =====================================================
+
+Each writer writes only its own field through the bit mask, so the
+read-modify-write of the phase never overwrites a new rate. The sweep has
+priority on both ports of a register file, and it uses each file on alternate
+cycles, so a rate write or a read for the header pipeline or the ring waits at
+most two cycles. Rates are in beats per sweep with 16 fraction bits, so a
+full-rate service collects up to about 235 credits per sweep.
+
+4.5 Count loop (``bwa_count_loop``)
+-----------------------------------
+
+On each accepted header the count loop turns the payload count and the fill
+into the service's active rate with a first-order sigma-delta step.
+
+.. table:: Count loop word (register files, service n in file n mod 2, row n/2)
+
+   ======  =============  =====================================================
+   Bits    Field          Meaning
+   ======  =============  =====================================================
+   23:0    nominal        nominal rate, 8.16
+   31:24   residue        sigma-delta residue, signed
+   47:32   frames         accepted frames of the service, wrapping
+   63:48                  zero
+   ======  =============  =====================================================
+
+The step uses the header's payload count c, the fill f from the picker and the
+stored residue r, with a target fill of 11 beats:
+
+.. table:: Count loop step
+
+   ==================  ========================================================
+   Quantity            Value
+   ==================  ========================================================
+   v                   r + (f - 11)
+   y                   +1 if v >= 0, else -1
+   new residue         v - 8y
+   base                pending rate if the header marks an accepted request,
+                       else nominal
+   corrected           base + y * (c * 4096)
+   active rate         corrected limited to the service's allowed range: below
+                       the minimum gives the minimum, then above the maximum
+                       gives the maximum
+   new nominal         base
+   frames              frames + 1
+   ==================  ========================================================
+
+The residue stays within -19 to 18, so it never saturates. The allowed range
+and the mark decision come from the adjustment unit in the same header
+pipeline.
+
+4.6 Adjustment unit (``bwa_adjust``)
+------------------------------------
+
+The adjustment unit runs the resize protocol: request, answer, mark. Its state
+is one word per service in the adjustment memory, plus a register of 256
+answer-waiting flags.
+
+.. table:: Adjustment word (one row per service)
+
+   ======  ================  ===================================================
+   Bits    Field             Meaning
+   ======  ================  ===================================================
+   23:0    allowed minimum   lowest rate that a request may ask for
+   47:24   allowed maximum   highest rate that a request may ask for
+   55:48   answer tag        tag of the last answer
+   57:56   answer status     status of the last answer
+   58      pending           a request is accepted and waits for its mark
+   63:59                     zero
+   ======  ================  ===================================================
+
+A header is handled in this order. The mark comes first, then the request.
+
+.. table:: Resize handling of one accepted header
+
+   ==============================================  ============================
+   Case                                            Outcome
+   ==============================================  ============================
+   mark, pending set                               pending rate becomes the
+                                                   nominal rate from this
+                                                   frame on, pending cleared
+   mark, pending clear                             ignored, counted as a stray
+                                                   mark
+   request, the service's answer still waiting     no answer, counted as a
+                                                   request overrun
+   request, pending set (after the mark step)      answer busy
+   request, rate outside the allowed range         answer rejected
+   request, otherwise                              answer accepted, pending
+                                                   set, pending rate stored in
+                                                   the sweep word
+   ==============================================  ============================
+
+Answers go out on ``rovh_*`` (see the interface document). The output register
+loads when ``rovh_ready`` is high or ``rovh_valid`` is low. Behind it sits one
+staging register. A new answer goes to the staging register when that is free
+or moves on in the same cycle. Otherwise the answer's tag and status stay in
+the adjustment word and the service's answer-waiting flag is set. While the
+staging register is free, a round-robin search over the waiting flags reads the
+next waiting answer from the adjustment memory into it. Every answer is
+therefore sent exactly once, in order per service, and none is lost however
+long ``rovh_ready`` stays low.
+
+The far end sends at most one request per service before it receives the
+answer, and marks only after an accepted answer. The model check of this
+protocol (section 9) covers both rules.
+
+4.7 Ring node and crossing
+--------------------------
+
+The ring node (``bwa_ring_node``, ``ring_clk``) parses packets, holds the ring
+status register and sends register accesses for the core over the crossing.
+The crossing (``bwa_cdc_bridge``) is a four-phase handshake. The request
+(write flag, address, data) is held stable while its request level is high,
+and the response (status, data) is held stable while its acknowledge level is
+high. Each level passes through a two-flop synchronizer. The core register
+block (``bwa_core_regs``) decodes core addresses, keeps the enables and the
+counters, and reaches the memories through ports of their units.
+
+4.8 Client port (``bwa_client_tx``)
+-----------------------------------
+
+The client port registers hold the beat, its service number and the valid bit.
+There is no backpressure.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+Three clocks enter the block. The two functional clocks are asynchronous to
+each other.
+
+.. table:: Clocks
+
+   ==========  ==================  ===================  ======================
+   Clock       Period              Uncertainty (hold,   Use
+                                   setup)
+   ==========  ==================  ===================  ======================
+   core_clk    1.176 ns (850 MHz)  8 ps, 35 ps          traffic, memories
+   ring_clk    10 ns               8 ps, 300 ps         ring node
+   test_clk    10 ns               8 ps, 300 ps         scan shift only
+   ==========  ==================  ===================  ======================
+
+A clock multiplexer behind a wrapper (``bwa_clock_mux``) at each domain root
+selects ``test_clk`` when ``test_mode`` is high.
+
+5.2 Modes
+---------
+
+There are two timing modes. ``func`` holds ``test_mode`` and ``scan_en`` at 0
+and times ``core_clk`` and ``ring_clk``. ``shift`` holds both at 1 and times
+``test_clk`` alone. Capture is not a timed mode.
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset input. ``bwa_reset_sync`` samples it
+in three flip-flops of that domain, so the reset is both asserted and released
+synchronously. The early output, after two flip-flops, clears ``line_ready``.
+The main output, one edge later, resets the rest of the domain through
+synchronous resets, because no ASAP7 scan flip-flop has an asynchronous reset.
+In test mode both outputs are held inactive, so shift is not disturbed.
+
+A core reset alone has the effects below. ``line_ready`` falls on the first
+edge after the early reset, one edge before the rest of the core is reset, so
+a beat is never accepted by logic that is in reset and the demapper sees
+``line_ready`` change only at a clock edge.
+
+.. table:: Core reset alone
+
+   ==================================  =======================================
+   Item                                Effect
+   ==================================  =======================================
+   ``line_ready``                      low from the first edge after the early
+                                       reset until initialization ends
+   ``client_valid``, ``rovh_valid``    low from the first edge of the main
+                                       reset
+   picker state, enables, counters,    cleared; every service is disabled
+   answer-waiting flags
+   state memories                      all 256 rows of the five state memories
+                                       written to zero by the initialization
+                                       sweep, then ``line_ready`` rises
+   frames in flight                    lost
+   ring node                           unaffected; every access to a core
+                                       register is answered not ready until
+                                       the core is initialized; a handshake in
+                                       flight is abandoned and answered not
+                                       ready; the sticky core-reset status bit
+                                       is set
+   ==================================  =======================================
+
+A ring reset alone clears the ring node and the ring side of the crossing. The
+core side of the crossing takes a synchronized copy of the ring reset and
+clears its handshake state, so that a request whose level it has not yet seen
+is never acted on. A request that the core has already taken completes, and
+its response is discarded. Traffic continues through a ring reset.
+
+The first cycle after each reset is ordinary: a line beat in the first cycle
+with ``line_ready`` high is accepted, and a ring packet whose first byte
+arrives on the first edge after the ring reset ends is parsed.
+
+The synchronized core reset and the initialized flag are passed into the ring
+domain through ``bwa_sync``. Every crossing keeps its bound in both modes,
+because ``test_clk`` reaches both domains in shift and the synchronizer
+flip-flops are not scanned.
+
+6. Memories
+===========
+
+Seventeen macros are used, all from the ASAP7 platform of the installed flow.
+Their Liberty is typical only, so they carry a 10% derate at every corner and
+timing that rests on them is an estimate. The project's own behavioral model
+of each macro type is used in simulation, because the platform's models are
+missing or have other ports.
+
+.. table:: Macros
+
+   ===================  =======================  ===========  ==================
+   Instances            Macro                    Size (um)    Use
+   ===================  =======================  ===========  ==================
+   12, banks 0 to 11    fakeram7_256x256         33.25 x 84   ring buffer
+   2                    fakeregfile_128x64       8.36 x 33.6  count loop state
+   2                    fakeregfile_128x64       8.36 x 33.6  sweep state
+   1                    fakeram_256x64           16.72 x 42   adjustment state
+   ===================  =======================  ===========  ==================
+
+The models behave as follows. A single-port macro with ``ce_in`` high reads
+the addressed word into ``rd_out`` on the clock edge, before any write of the
+same edge, and writes ``wd_in`` when ``we_in`` is high. With ``ce_in`` low
+``rd_out`` holds. A register file reads on ``rclk`` when ``ren_in`` is high
+(the old word when the same row is written on that edge) and writes the bits
+whose ``wmask_in`` bit is high on ``wclk`` when ``wen_in`` is high. Every
+macro needs 50 ps of hold on every input.
+
+7. Floorplan
+============
+
+The outline is a 4:1 strip, long side east-west. The macro area is
+35,342 um2. With a standard-cell area of 7,500 um2 at 50% utilization,
+counting macros, the core is about 585 x 146 um. The outline is fixed from the
+synthesized area at RTL freeze.
+
+The twelve banks form one row flush with the south core edge. They stand in
+six mirrored pairs (MY, R0), each pair facing a pin channel of about 20 um
+that holds the pair's address, enable and write-data buffers and its half
+select. The backs of adjacent pairs abut. A gap of about 40 um between the
+third and fourth pair, under the clock entry, holds the bank select and the
+client port registers, and the client pins sit on the south edge across that
+gap. The north band, about 62 um high, holds the logic: the line port and
+write assembly at the middle of the north edge, the picker below them, the
+count loop with its register files to the west, the sweep with its register
+files to the east, the adjustment unit with its memory beside the ``rovh_*``
+pins, and the ring node, the crossing and the scan and reset control at the
+west end. The small macros stand flush with the north core edge. Signals use
+M1 to M7.
+
+8. Power
+========
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the
+supply pins of the block on M9. M5 straps over each bank reach its M4 supply
+pins. Static IR drop is analyzed at SS with the workload's activity, 2.5 mW
+per bank and 1.0 mW per smaller macro, fed at points on the M9 pins at the
+chip grid's pitch. The limit is 3% per rail.
+
+9. Clock tree and schedule
+==========================
+
+``core_clk`` enters at the middle of the north edge. A placed trunk of LVT
+buffers runs east and west along the north band on M6 and M7, with one branch
+down each bank channel and taps for the north-band clusters. Insertion delay
+must stay within 350 ps, and skew within 80 ps among flip-flops without a
+scheduled offset. The clock schedule starts with one entry: every macro clock
+pin 70 ps early, taken from an earlier trunk tap, which covers the 50 ps macro
+input hold at FF and gives the access and bank-select path more time.
+``ring_clk`` and ``test_clk`` get ordinary trees.
+
+10. Test
+========
+
+All flip-flops are scan flip-flops except those of the synchronizers and reset
+synchronizers. Eight chains are shifted by ``test_clk``. Chains 0 to 6 hold the
+core domain and chain 7 the ring domain, so no chain crosses a domain, and
+chains are stitched in placement order. The ASAP7 scan flip-flop has only an
+inverted output, so each chain inverts at every stage. ``scan_out`` is gated by
+``scan_en`` at the pin, so it is constant in functional mode. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``bwa_clock_gate``, with the test enable tied to
+``scan_en``.
+
+11. Resize protocol model
+=========================
+
+The request, answer and mark protocol is model-checked (section 4.6). The
+findings and the decisions that the models forced are recorded here once the
+models run.
