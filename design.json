@@ -32,9 +32,22 @@
     "top": "cashmere_bwa_tb",
     "files": ["model/bwa_model_pkg.sv", "tb/cashmere_bwa_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bank_collide",
+      "+test=burst",
+      "+test=dominant",
+      "+test=resize_up",
+      "+test=count_zero",
+      "+test=ring_core_reset",
+      "+test=malformed",
+      "+test=rovh",
+      "+test=gap",
+      "+test=resets",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bwa_model_pkg.sv",

@@ -177,7 +177,8 @@ zero. The ring-local registers answer in every state of the core.
    0x1003 + 16n     ALLOWED_MAX   core   bits 23:0 allowed maximum
    0x1004 + 16n     ACTIVE        core   bits 23:0 active rate, read only
    0x1005 + 16n     PENDING       core   bits 23:0 pending rate, read only
-   0x1006 + 16n     SERVICE_FRM   core   bits 15:0 frames of service n, read
+   0x1006 + 16n     SERVICE_FRM   core   bits 15:0 headers of service n
+                                         handled by the count loop, read
                                          only
    0x1007 + 16n     ANSWER        core   bits 7:0 last answer tag, 9:8 its
                                          status, 10 pending, 11 answer waiting;
@@ -239,9 +240,10 @@ resource is given below, or the order is stated to be free.
                                              register and as waiting flags;
                                              each is sent once, in order per
                                              service
-   a header whose target slot holds an       dropped and counted; the header's
-   unstarted complete frame                  count loop and resize fields are
-                                             not used
+   a header whose target slot holds an       payload dropped and counted; the
+   unstarted complete frame                  header passes through the count
+                                             loop and the adjustment unit as a
+                                             header of count 0
    a header whose target slot is being       accepted; the started frame is a
    read                                      critical reader until it is read
    a ring reset during a core access         the core finishes an access it

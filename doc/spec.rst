@@ -147,8 +147,9 @@ loop and the adjustment unit. Both read their memories on edge H+1 and write
 their results no later than edge H+10. Every header is followed by eleven
 beats, so the next header of any service reaches W1 at H+12 or later. All state
 written by one header is therefore in memory before the next header of the
-same service is read, and the header pipeline needs no bypass. A dropped
-header enters neither unit.
+same service is read, and the header pipeline needs no bypass. A header
+dropped by rule 1 or 2 enters neither unit. A header dropped by rule 3 enters
+both as a header of count 0, so that its mark and request are still handled.
 
 4. Units
 ========
@@ -159,7 +160,8 @@ header enters neither unit.
 The line receiver holds the pin registers, the beat position counter, the
 header check and the word pairing. A header is checked at W1 in the order
 below, and the first rule that holds decides. A dropped block is counted once
-in the named counter, and no memory or per-service state is touched by it.
+in the named counter, and no memory or per-service state is touched by it,
+except the header pipeline pass of a block dropped by rule 3.
 
 .. table:: Header checks at W1
 
@@ -168,8 +170,9 @@ in the named counter, and no memory or per-service state is touched by it.
    ====  ==================================================  ====================
    1     service >= ``SERVICES`` or count > 11               drop, malformed
    2     service not enabled                                 drop, disabled
-   3     count > 0 and the target slot holds a complete      drop, slot full
-         frame that the reader has not started
+   3     count > 0 and the target slot holds a complete      payload dropped,
+         frame that the reader has not started               slot full; header
+                                                             handled as count 0
    4     otherwise                                           accept
    ====  ==================================================  ====================
 
@@ -295,7 +298,7 @@ into the service's active rate with a first-order sigma-delta step.
    ======  =============  =====================================================
    23:0    nominal        nominal rate, 8.16
    31:24   residue        sigma-delta residue, signed
-   47:32   frames         accepted frames of the service, wrapping
+   47:32   frames         headers handled for the service, wrapping
    63:48                  zero
    ======  =============  =====================================================
 
@@ -367,17 +370,22 @@ A header is handled in this order. The mark comes first, then the request.
 
 Answers go out on ``rovh_*`` (see the interface document). The output register
 loads when ``rovh_ready`` is high or ``rovh_valid`` is low. Behind it sits one
-staging register. A new answer goes to the staging register when that is free
-or moves on in the same cycle. Otherwise the answer's tag and status stay in
+staging register. A new answer goes to the staging register when that is
+free. Otherwise the answer's tag and status stay in
 the adjustment word and the service's answer-waiting flag is set. While the
 staging register is free, a round-robin search over the waiting flags reads the
 next waiting answer from the adjustment memory into it. Every answer is
 therefore sent exactly once, in order per service, and none is lost however
-long ``rovh_ready`` stays low.
+long ``rovh_ready`` stays low. The staging register counts as full from a
+search read until its data is loaded. The waiting flag is set on the edge on
+which the answer is written to the adjustment memory. The header pipeline has
+the memory port first, a ring access second and the search third. The pending
+rate is written only after the read for a mark in the same header has
+returned. The edges of the pipeline are given in section 11.2.
 
 The far end sends at most one request per service before it receives the
 answer, and marks only after an accepted answer. The model check of this
-protocol (section 9) covers both rules.
+protocol (section 11) covers both rules.
 
 4.7 Ring node and crossing
 --------------------------
@@ -566,6 +574,245 @@ inverted output, so each chain inverts at every stage. ``scan_out`` is gated by
 11. Resize protocol model
 =========================
 
-The request, answer and mark protocol is model-checked (section 4.6). The
-findings and the decisions that the models forced are recorded here once the
-models run.
+The resize protocol of section 4.6 is checked with two Murphi models before the
+adjustment unit is written. The message model holds the far end and the block
+as exchanges of headers and answers. The pipeline model holds the adjustment
+unit cycle by cycle. Both are explicit-state runs of rumur, and ``make model``
+generates, compiles and runs every configuration below. A run fails on any
+error, on a time-out after five minutes and on an empty state space.
+
+11.1 Message model
+------------------
+
+The far end sends headers into a line that holds up to two headers. A header
+may carry a mark, a request with a tag and a rate, or neither. The far end
+marks only after an accepted answer, and it sends a second request to a service
+only in the configuration that lets it break its rule. The block takes the
+headers in order and applies the table of section 4.6, mark first. Answers pass
+through the staging register, the waiting flags with the round-robin search,
+and the output register. The far end holds ``rovh_ready`` low for any time and
+raises it only while ``rovh_valid`` is high. Each header carries, as a check
+value, the rate that the source mapper uses from that frame on.
+
+Two services, three rates and an allowed range of rates 1 to 2 are used, so a
+request can be accepted, rejected or busy and a mark can change the rate.
+
+11.2 Pipeline model
+-------------------
+
+The pipeline model holds the adjustment word of each service (pending flag,
+answer tag and status), the pending rate of the sweep word, the waiting flags,
+the single port of the adjustment memory with its read register, the staging
+register, the output register and the search pointer. One rule is one edge of
+``core_clk``. Each edge chooses the level of ``rovh_ready``, whether a header
+reaches W1, and whether a waiting pending-rate access gets its register-file
+port. The pipeline keeps the edges below, which were decided with the model
+(11.5).
+
+.. table:: Adjustment unit edges of a header at W1 on edge H
+
+   ==========  =================================================================
+   Edge        Action
+   ==========  =================================================================
+   H           header registered at W1; pending-rate read requested when the
+               mark bit is set
+   H+1         adjustment word read
+   H+1 to H+3  pending-rate read done (the sweep goes first)
+   H+2         mark and request decided; the waiting flag of the service is
+               sampled for the overrun test
+   H+3         answer offered to the staging register; adjustment word written
+               back; waiting flag set when the answer stays in memory
+   H+4         allowed range and mark decision to the count loop;
+               pending-rate write requested when the request is accepted
+   H+5 to H+7  pending-rate write done (the sweep goes first)
+   ==========  =================================================================
+
+A header may start once every action of the previous header is done, which is
+earlier than the twelve edges of section 3.3, so the memory port is loaded more
+than in operation. Two services of the 256 are kept, with a tag of one bit, and
+up to two answers of one service may be outstanding.
+
+11.3 Checks and runs
+--------------------
+
+The checks are listed below. Every check was seen to fail, each with a
+mutation that breaks one rule of the design. ``make model`` runs every mutation
+and expects the named check to fail. Deadlock detection of rumur is on in every
+run. It stopped one early pipeline run in which the edge counter was held at
+H+10, and no mutation reruns it.
+
+.. table:: Checks of the resize models
+
+   ========  ==========================================  =============================
+   Model     Check                                       Mutation that trips it
+   ========  ==========================================  =============================
+   message   every request answered: with the line,      1, a request dropped with its
+             staging and output registers empty and no   header
+             flag set, no request is outstanding
+   message   rate at the marked frame: the nominal rate  2, a mark dropped with its
+             equals the rate of the source mapper at     header
+             every header taken
+   message   one accepted answer per mark                3, no busy answer
+   message   answers in request order, each once         4, flag not cleared by the
+                                                         search; 5, no overrun test
+   message   overrun only from a far end that breaks     4
+             its rule
+   message   accepted rate inside the allowed range      6, no range test
+   message   answers drain (liveness)                    7, no search
+   pipeline  answer data and order: service, tag and     5, no overrun test
+             status of every transfer equal the
+             reference
+   pipeline  staging register overwritten                1, no staging reservation
+   pipeline  search reads a written answer               2, flag set at H+3 with the
+                                                         write-back at H+10
+   pipeline  pending rate at the mark equals the rate    3, pending-rate write from the
+             of the accepted request                     undelayed decision
+   pipeline  one adjustment memory access per edge       4, search ignores the header
+   pipeline  every answer sent                           6, held answer never flagged
+   pipeline  answers drain (liveness)                    7, no search
+   ========  ==========================================  =============================
+
+The runs that must pass are listed below with the measured state counts and
+verifier times on a 15-thread host.
+
+.. table:: Passing runs
+
+   ====================  ==================================================  ===========  =======
+   Run                   Size                                                States       Time
+   ====================  ==================================================  ===========  =======
+   messages              2 services, 4 tags, 3 rates, 1 outstanding          5,704,448    41 s
+                         request, 2 headers in the line
+   messages_overrun      2 services, 3 tags, 2 rates, 2 outstanding          2,982,960    20 s
+                         requests, 1 header in the line
+   pipeline              2 services, 2 tags, 3 rates, 2 outstanding          5,215,216    122 s
+                         answers, write-back at H+3
+   pipeline_late_write   as pipeline, write-back at H+10, no liveness        13,304,136   29 s
+   ====================  ==================================================  ===========  =======
+
+The liveness check of the late write-back run would take about five minutes,
+so it was removed from that run. The fifteen mutation runs take about two and
+a half minutes together, compilation included.
+
+11.4 Not covered
+----------------
+
+The models leave out the items below.
+
+* Ring accesses to the adjustment memory and to the sweep words, the
+  initialization sweep and resets.
+* Enabling or disabling a service during a resize, and headers dropped by
+  rules 1 and 2.
+* The count loop step, the clamp to the allowed range and the credits. Rates
+  are symbols, and the model checks only which rate is taken into use.
+* More than two services, overlapping headers, and the real timing of the sweep.
+  A pending-rate access waits 0 to 2 edges, chosen freely for each access.
+* The answer tag and status of a word whose answer has left the memory, so the
+  ANSWER register is not checked.
+
+11.5 Findings and decisions
+---------------------------
+
+Six counterexamples were found. Two concern the protocol as specified and four
+the pipeline choices on which the specification is silent.
+
+**Request in a dropped header.** A request whose header is dropped for a full
+slot (rule 3) is never answered. The far end waits for the answer and, by its
+rule, sends no other request to that service.
+
+**Mark in a dropped header.** A mark whose header is dropped for a full slot is
+lost. The source mapper uses the new rate from the marked frame on while the
+block keeps the old one, and the pending flag stays set, so every later request
+of the service is answered busy.
+
+Decision: a header dropped by rule 3 loses only its payload. It passes through
+the header pipeline as a header of count 0, with its mark and request, and the
+block is counted in DROP_FULL. Rules 1 and 2 still drop the whole header,
+because a malformed header cannot be trusted and a disabled service is being
+configured. Rule 3 is expected to be rare, because a service is drained before
+its third frame is checked (4.2), but a single drop would otherwise lock the
+protocol of that service until it is reconfigured.
+
+**Search read and new answer meet at the staging register.** The search reads a
+waiting answer from the memory one edge before the data reaches the staging
+register. A new answer that finds the staging register empty in that cycle
+enters it on the same edge as the search data, and one answer is lost.
+
+Decision: the staging register is reserved from the search read until its data
+is loaded, and a reserved staging register is full for a new answer. The search
+reads only when the staging register is empty at the start of the cycle and no
+new answer enters it on that edge.
+
+**Flag set before the write-back.** With the waiting flag set at H+3 and the
+word written at H+10, the search reads the word before the answer is in it and
+sends the previous tag and status.
+
+Decision: the waiting flag is set on the edge on which the word holding the
+answer is written, and the write-back is placed at H+3.
+
+**Pending-rate write before the mark reads it.** A header that marks an
+accepted request and carries a new request needs the old pending rate for the
+count loop and writes the new one. When the read waits two edges behind the
+sweep and the write is requested straight from the decision, the write lands
+first and the new request's rate is taken into use at the mark.
+
+Decision: the pending-rate write is requested at H+4, after the read has
+returned, so it can never overtake the read.
+
+**Search and header on the memory port.** The adjustment memory has one port.
+A search read on H+1 or H+3 of a header meets the header's read or write-back,
+and the header pipeline cannot wait.
+
+Decision: the header pipeline has the port first, a ring access second and the
+search third.
+
+The specification was silent on the points below, which were decided as
+follows.
+
+* Every accepted header reads its adjustment word at H+1 and writes it at H+3,
+  whether or not it carries a mark or a request.
+* The pending-rate read is requested for every header with the mark bit set,
+  before the pending flag is known.
+* A new answer is offered to the staging register once, at H+3. When it is not
+  taken, it waits in memory with its flag.
+* The search picks the first waiting flag from the service after its last
+  pick.
+* An answer in the staging or output register is not waiting. A second request
+  of that service, which only a far end that breaks its rule sends, is
+  evaluated and answered after the first.
+* The answer tag and status of the word are written for every evaluated
+  request, also when the answer goes straight to the staging register, and are
+  kept by a header without a request or with an overrun.
+* ``rovh_ready`` enables the staging register and, through the decision at
+  H+3, the waiting flag, as well as the output register.
+
+11.6 Bench sequences
+--------------------
+
+Each counterexample and the overrun case are kept as a header sequence under
+``tests/cases`` for the bench. A line holds one block in hexadecimal: service,
+count, mark, request, tag, rate and a 12-bit ``rovh_ready`` mask. Bit i of the
+mask is the level of ``rovh_ready`` on the edge that captures beat i of the
+block. Blocks follow each other without gaps, and after the last block
+``rovh_ready`` stays high until every answer is out. Services 0 to 3 are
+enabled with NOMINAL 040000, ALLOWED_MIN 020000 and ALLOWED_MAX 100000. A
+comment line gives the expected answers as service/tag/status in transfer
+order. The timed masks rest on the edges of 11.2.
+
+.. table:: Resize bench sequences
+
+   ==========================  =================================================
+   Sequence                    Case
+   ==========================  =================================================
+   resize_staging_race         search data and a new answer due on one edge
+   resize_flag_before_write    waiting answer read two edges after its
+                               write-back
+   resize_mark_and_request     mark and new request in one header, at two
+                               alignments to the sweep
+   resize_port_conflict        search ready on the edge of a header read
+   resize_drop_request         request in a block dropped for a full slot
+   resize_drop_mark            mark in a block dropped for a full slot
+   resize_overrun              second request while the first answer waits
+   ==========================  =================================================
+
+The two drop sequences need a full slot on the W1 edge of their second block,
+which the bench has to force in the picker.

@@ -14,8 +14,27 @@ module bwa_client_tx (
   output logic [127:0] client_data
 );
 
-  assign client_data = '0;
-  assign client_service = '0;
-  assign client_valid = '0;
+  logic data_clk;
+
+  // service and data hold while no beat is sent
+  bwa_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      client_valid <= 1'b0;
+    end else begin
+      client_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    client_service <= read_service;
+    client_data    <= read_data;
+  end
 
 endmodule

@@ -41,29 +41,155 @@ module bwa_line_rx #(
   output logic count_framing
 );
 
-  assign accept_service = '0;
-  assign accept_valid = '0;
-  assign check_service = '0;
-  assign complete_count = '0;
-  assign complete_service = '0;
-  assign complete_slot = '0;
-  assign complete_valid = '0;
-  assign count_drop_bad = '0;
-  assign count_drop_full = '0;
-  assign count_drop_off = '0;
-  assign count_frames = '0;
-  assign count_framing = '0;
-  assign header_count = '0;
-  assign header_mark = '0;
-  assign header_rate = '0;
-  assign header_request = '0;
-  assign header_service = '0;
-  assign header_tag = '0;
-  assign header_valid = '0;
-  assign line_ready = '0;
-  assign write_bank = '0;
-  assign write_data = '0;
-  assign write_row = '0;
-  assign write_valid = '0;
+  // --------------------------------------------------------------------------
+  // Pin registers (W0)
+  // --------------------------------------------------------------------------
+
+  logic         pin_valid;
+  logic         pin_start;
+  logic [127:0] pin_data;
+  logic         pin_ready;
+
+  // pin_ready is line_ready as the demapper saw it at the capture edge
+  always_ff @(posedge clk) begin
+    pin_valid <= line_valid;
+    pin_start <= line_start;
+    pin_data  <= line_data;
+    pin_ready <= line_ready;
+  end
+
+  // The early reset drops line_ready one edge before the rest of the core
+  // enters reset, so no beat reaches logic that is being reset.
+  always_ff @(posedge clk) begin
+    line_ready <= rst_early_n & rst_n & init_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat position
+  // --------------------------------------------------------------------------
+
+  logic [3:0] position;
+  logic       beat_valid;
+  logic       block_beat;
+  logic       header_beat;
+  logic       even_beat;
+  logic       odd_beat;
+
+  assign beat_valid  = pin_valid & pin_ready;
+  assign block_beat  = beat_valid & ((position != 4'd0) | pin_start);
+  assign header_beat = beat_valid & (position == 4'd0) & pin_start;
+  assign even_beat   = beat_valid & ~position[0];
+  assign odd_beat    = beat_valid & position[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 4'd0;
+    end else if (block_beat) begin
+      position <= (position == 4'd11) ? 4'd0 : position + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header check
+  // --------------------------------------------------------------------------
+
+  logic [7:0]   field_service;
+  logic [3:0]   field_count;
+  logic [255:0] enable_all;
+  logic         malformed;
+  logic         disabled;
+  logic         slot_full;
+  logic         accept;
+
+  assign field_service = pin_data[7:0];
+  assign field_count   = pin_data[11:8];
+  assign enable_all    = 256'(service_enable);
+  assign check_service = field_service;
+
+  assign malformed = (9'(field_service) >= 9'(SERVICES)) | (field_count > 4'd11);
+  assign disabled  = ~enable_all[field_service];
+  assign slot_full = (field_count != 4'd0) & check_busy;
+  assign accept    = header_beat & ~malformed & ~disabled & ~slot_full;
+
+  // --------------------------------------------------------------------------
+  // Header registers (W1)
+  // --------------------------------------------------------------------------
+
+  // block_write and block_slot describe the block in progress for the
+  // pairing below; the header fields hold until the next accepted header
+  logic block_write;
+  logic block_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid    <= 1'b0;
+      accept_valid    <= 1'b0;
+      block_write     <= 1'b0;
+      count_frames    <= 1'b0;
+      count_drop_bad  <= 1'b0;
+      count_drop_off  <= 1'b0;
+      count_drop_full <= 1'b0;
+      count_framing   <= 1'b0;
+    end else begin
+      header_valid    <= accept;
+      accept_valid    <= accept & (field_count != 4'd0);
+      count_frames    <= accept;
+      count_drop_bad  <= header_beat & malformed;
+      count_drop_off  <= header_beat & ~malformed & disabled;
+      count_drop_full <= header_beat & ~malformed & ~disabled & slot_full;
+      count_framing   <= beat_valid & ((position == 4'd0) ^ pin_start);
+      if (header_beat) begin
+        block_write <= accept & (field_count != 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      header_service <= field_service;
+      header_count   <= field_count;
+      header_mark    <= pin_data[12];
+      header_request <= pin_data[13];
+      header_tag     <= pin_data[23:16];
+      header_rate    <= pin_data[47:24];
+      block_slot     <= check_slot;
+    end
+  end
+
+  assign accept_service   = header_service;
+  assign complete_service = header_service;
+  assign complete_slot    = block_slot;
+  assign complete_count   = header_count;
+  assign write_row        = header_service;
+
+  // --------------------------------------------------------------------------
+  // Word pairing and write request (W1)
+  // --------------------------------------------------------------------------
+
+  logic [2:0] word;
+  logic       write_word;
+
+  assign word       = position[3:1];
+  assign write_word = odd_beat & block_write & (word <= header_count[3:1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      complete_valid <= 1'b0;
+    end else begin
+      write_valid    <= write_word;
+      complete_valid <= write_word & (word == header_count[3:1]);
+    end
+  end
+
+  // The even beat is held until its odd partner arrives. The odd half and
+  // the bank load on every edge, because they are used only with write_valid.
+  always_ff @(posedge clk) begin
+    if (even_beat) begin
+      write_data[127:0] <= pin_data;
+    end
+    write_data[255:128] <= pin_data;
+    write_bank          <= {1'b0, word} + (block_slot ? 4'd6 : 4'd0);
+  end
 
 endmodule

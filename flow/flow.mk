@@ -1,0 +1,43 @@
+# ============================================================================
+# flow.mk : physical flow targets of cashmere_bwa
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+FLOW_WORK  := $(CURDIR)/build/flow
+FLOW_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/base
+
+# The platform resets DONT_USE_CELLS, so the flop without a scan twin is
+# barred from the command line.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  RESULTS_DIR=$(FLOW_STAGE) \
+  LOG_DIR=$(FLOW_WORK)/logs/asap7/$(TOP)/base \
+  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/$(TOP)/base \
+  OBJECTS_DIR=$(FLOW_WORK)/objects/asap7/$(TOP)/base \
+  NUM_CORES=8 \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+.PHONY: synth place ci-flow early check-floorplan
+
+synth:
+	$(ORFS) synth
+
+place:
+	$(ORFS) place
+	$(ORFS) 3_place.odb.def
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_STAGE)/3_place.odb.def $(FLOW_WORK)/3_place.png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_func TIMING_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_shift TIMING_MODE=shift
+
+ci-flow:
+	$(ORFS) $(FLOW_STAGE)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_MODE=shift
+
+early:
+	signoff run $(CONFIG) --early $(FLOW_STAGE)/3_place.odb --out build/signoff/early
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -1,0 +1,118 @@
+# ============================================================================
+# ci_checks.tcl : constraints, macros and supplies after global placement
+# ============================================================================
+
+# Usage: CI_MODE=func|shift, run through the ORFS 'run' target so that the
+# flow's variables are set.
+set mode $::env(CI_MODE)
+set sdc  $::env(BWA_FLOW)/sdc/cashmere_bwa_$mode.sdc
+set odb  $::env(RESULTS_DIR)/3_3_place_gp.odb
+set failures 0
+
+proc verdict {name ok detail} {
+  puts [format "%-5s %-24s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+foreach file [list $odb $sdc] {
+  if {![file exists $file]} {
+    puts "FAIL  input                    $file is missing"
+    exit 1
+  }
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- constraints
+
+# The constraints are judged as sign-off reads them, with scan_en held.
+unset -nocomplain ::env(BWA_SCAN_EN_FREE)
+utl::teeStringBegin
+read_sdc $sdc
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^\[WARNING STA-0(3[0-9][0-9]|4[0-9][0-9]|5[0-9][0-9])\].*$} $messages]
+verdict "sdc_objects $mode" [expr {[llength $unmatched] == 0}] \
+  "[llength $unmatched] warnings while reading [file tail $sdc] [lrange $unmatched 0 2]"
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set report [sta::redirect_string_end]
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+verdict "unconstrained $mode" [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+if {$unconstrained} {
+  puts [string range $report 0 4000]
+}
+
+# check_setup counts both clocks of a mux at every register although the
+# case analysis passes one, and the resets carry only a maximum delay. Such
+# findings are printed and left to sign-off.
+foreach line [regexp -all -inline -line {^Warning: .*$} $report] {
+  if {![string match *unconstrained* $line]} {
+    puts "note  $line"
+  }
+}
+
+# ---------------------------------------------------------------- macros
+
+set core [$block getCoreArea]
+set illegal {}
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend illegal "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] leaves the core"
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set dx [expr {min([$box xMax], [[$other getBBox] xMax]) - max([$box xMin], [[$other getBBox] xMin])}]
+    set dy [expr {min([$box yMax], [[$other getBBox] yMax]) - max([$box yMin], [[$other getBBox] yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict macros [expr {$macros > 0 && [llength $illegal] == 0}] "$macros macros fixed inside the core [lrange $illegal 0 2]"
+
+# ---------------------------------------------------------------- supplies
+
+# The flow connects supplies of cells added after the grid only at its final
+# report, so the rules are applied here first. A pin they miss stays open.
+global_connect
+
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_pins [expr {[llength $floating] == 0}] "[llength $floating] supply pins on no net [lrange $floating 0 2]"
+
+foreach net {VDD VSS} {
+  utl::teeStringBegin
+  set status [catch {check_power_grid -net $net -floorplanning} result]
+  set messages [utl::teeStringEnd]
+  set unconnected [regexp -all -line {^\[WARNING PSM-00(38|39|40|69)\]} $messages]
+  verdict "grid $net" [expr {$status == 0 && $result && $unconnected == 0}] \
+    "check_power_grid [expr {$status ? $result : "returned $result"}], $unconnected unconnected findings"
+}
+
+puts "ci_checks $mode: $failures failed"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh : the checks that every landing runs
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAIL (last lines of build/ci/$name.log follow)"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+step function  signoff run signoff/cashmere_bwa.toml --only lock,design,bench --out build/signoff/ci_function
+step flow      make ci-flow
+step early     make early
+step floorplan make check-floorplan
+
+grep -h "^SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

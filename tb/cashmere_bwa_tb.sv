@@ -1,0 +1,1654 @@
+// ============================================================================
+// cashmere_bwa_tb.sv : self-checking top-level testbench of Cashmere-BWA
+// ============================================================================
+
+module cashmere_bwa_tb;
+
+  import bwa_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks, ports and design
+  // ==========================================================================
+
+  real core_period_ns = 1.176;
+  real ring_period_ns = 10.0;
+
+  logic         core_clk       = 1'b0;
+  logic         core_rst_n     = 1'b0;
+  logic         line_valid     = 1'b0;
+  logic         line_start     = 1'b0;
+  logic [127:0] line_data      = '0;
+  logic         line_ready;
+  logic         rovh_valid;
+  logic [63:0]  rovh_data;
+  logic         rovh_ready     = 1'b1;
+  logic         client_valid;
+  logic [7:0]   client_service;
+  logic [127:0] client_data;
+  logic         ring_clk       = 1'b0;
+  logic         ring_rst_n     = 1'b0;
+  logic [7:0]   ring_in        = 8'h00;
+  logic [7:0]   ring_out;
+  logic         test_clk       = 1'b0;
+  logic         test_mode      = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic [7:0]   scan_in        = 8'h00;
+  logic [7:0]   scan_out;
+
+  cashmere_bwa dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .line_valid     (line_valid),
+    .line_start     (line_start),
+    .line_data      (line_data),
+    .line_ready     (line_ready),
+    .rovh_valid     (rovh_valid),
+    .rovh_data      (rovh_data),
+    .rovh_ready     (rovh_ready),
+    .client_valid   (client_valid),
+    .client_service (client_service),
+    .client_data    (client_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .ring_out       (ring_out),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // ring_clk starts off the core grid; the domains are asynchronous
+  initial begin
+    #0.37;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Reporting and watchdog
+  // ==========================================================================
+
+  bwa_model model;
+  string    test_name   = "workload";
+  int       errors      = 0;
+  real      watchdog_ns = 200000.0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("%12.3f ns  ERROR  %s", $realtime, text);
+  endfunction
+
+  function automatic void info(string text);
+    $display("%12.3f ns  %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + model.errors;
+    info($sformatf("run %s: %0d line beats, %0d frames delivered, %0d answers, %0d errors",
+                   test_name, line_beats, model.delivered_frames, answers_total, total));
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns && errors + model.errors < 60)
+      #(1000.0);
+    if (errors + model.errors >= 60)
+      fail("too many errors, run stopped");
+    else
+      fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Edges and reset tracking
+  // ==========================================================================
+
+  longint core_edge       = 0;
+  longint ring_edge       = 0;
+  realtime core_rise      = 0.0;
+  int     core_low_edges  = 0;
+  int     core_high_edges = 0;
+  bit     port_checks     = 1'b0;
+  bit     core_settled    = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge <= core_edge + 1;
+    core_rise  = $realtime;
+    if (!core_rst_n) begin
+      core_low_edges  <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges  <= 0;
+      core_high_edges <= (core_high_edges < 1000000) ? core_high_edges + 1 : core_high_edges;
+    end
+  end
+
+  always @(posedge ring_clk)
+    ring_edge <= ring_edge + 1;
+
+  // ==========================================================================
+  // Line driver
+  // ==========================================================================
+
+  typedef struct packed {
+    logic         valid;
+    logic         start;
+    logic [127:0] data;
+  } line_entry_t;
+
+  line_entry_t line_fifo [$];
+  line_entry_t line_now         = '0;
+  bit          line_offer       = 1'b0;
+  bit          line_flush       = 1'b0;
+  longint      line_beats       = 0;
+  longint      line_last_edge   = 0;
+  longint      line_first_ready = 0;
+  bit          window_on        = 1'b0;
+  longint      window_beats     = 0;
+  longint      window_first     = 0;
+  longint      window_last      = 0;
+
+  // A beat offered while line_ready is high transfers on the next edge
+  always @(negedge core_clk) begin : line_driver
+    bit advance;
+    if (line_now.valid && line_offer) begin
+      model.line_beat(line_now.start, line_now.data, core_edge);
+      line_beats++;
+      line_last_edge = core_edge;
+      if (window_on) begin
+        if (window_beats == 0)
+          window_first = core_edge;
+        window_beats++;
+        window_last = core_edge;
+      end
+    end
+    advance = !line_now.valid || line_offer;
+    if (line_flush) begin
+      line_fifo.delete();
+      line_flush = 1'b0;
+      advance    = 1'b1;
+    end
+    if (advance)
+      line_now = (line_fifo.size() > 0) ? line_fifo.pop_front() : '0;
+    line_valid = line_now.valid;
+    line_start = line_now.start;
+    line_data  = line_now.data;
+    line_offer = line_now.valid && line_ready === 1'b1;
+  end
+
+  // ==========================================================================
+  // Client monitor
+  // ==========================================================================
+
+  bit           client_checks    = 1'b0;
+  logic [7:0]   client_last_svc  = '0;
+  logic [127:0] client_last_data = '0;
+  bit           client_hold_ok   = 1'b0;
+  longint       client_last_edge = 0;
+  longint       service_last_edge [256];
+  int           service_beats     [256];
+  int           watched_service  = -1;
+  longint       watched_edges [$];
+
+  always @(negedge core_clk) begin : client_monitor
+    if (client_checks) begin
+      if (client_valid === 1'b1) begin
+        model.client_beat(client_service, client_data, core_edge);
+        client_last_edge                  = core_edge;
+        service_last_edge[client_service] = core_edge;
+        service_beats[client_service]++;
+        if (client_service == watched_service)
+          watched_edges.push_back(core_edge);
+      end else if (client_hold_ok && core_settled &&
+                   (client_service !== client_last_svc || client_data !== client_last_data)) begin
+        fail("client_service or client_data changed while client_valid was low");
+      end
+    end
+    client_hold_ok   = core_settled;
+    client_last_svc  = client_service;
+    client_last_data = client_data;
+  end
+
+  // ==========================================================================
+  // Reverse-overhead sink
+  // ==========================================================================
+
+  typedef enum int {
+    READY_LOW,
+    READY_HIGH,
+    READY_TOGGLE,
+    READY_AFTER_VALID,
+    READY_RANDOM
+  } ready_mode_t;
+
+  ready_mode_t ready_mode      = READY_HIGH;
+  bit          rovh_offer      = 1'b0;
+  logic [63:0] rovh_offer_data = '0;
+  bit          rovh_seen       = 1'b0;
+  int          answers_total   = 0;
+
+  always @(negedge core_clk) begin : rovh_sink
+    if (rovh_offer) begin
+      model.answer_seen(rovh_offer_data);
+      answers_total++;
+    end
+    case (ready_mode)
+      READY_LOW:         rovh_ready = 1'b0;
+      READY_HIGH:        rovh_ready = 1'b1;
+      READY_TOGGLE:      rovh_ready = ~rovh_ready;
+      READY_AFTER_VALID: rovh_ready = rovh_valid === 1'b1 && rovh_seen && !rovh_offer;
+      default:           rovh_ready = ($urandom_range(3, 0) != 0);
+    endcase
+    rovh_seen           = rovh_valid === 1'b1;
+    rovh_offer          = port_checks && rovh_valid === 1'b1 && rovh_ready;
+    rovh_offer_data     = rovh_data;
+    model.sink_held_low = ready_mode == READY_LOW;
+  end
+
+  // ==========================================================================
+  // Ring driver and monitor
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [63:0] bytes;
+    longint      at_edge;
+  } ring_packet_t;
+
+  logic [7:0]   ring_tx [$];
+  longint       ring_tx_starts [$];
+  int           ring_tx_left   = 0;
+  ring_packet_t ring_rx [$];
+  bit           ring_listen    = 1'b0;
+  int           ring_rx_fill   = 0;
+  logic [63:0]  ring_rx_bytes  = '0;
+  longint       ring_rx_edge   = 0;
+  logic [4:0]   ring_tag       = '0;
+
+  always @(negedge ring_clk) begin : ring_driver
+    logic [7:0] byte_out;
+    byte_out = (ring_tx.size() > 0) ? ring_tx.pop_front() : 8'h00;
+    if (ring_tx_left == 0 && byte_out[7]) begin
+      ring_tx_starts.push_back(ring_edge);
+      ring_tx_left = 7;
+    end else if (ring_tx_left > 0) begin
+      ring_tx_left--;
+    end
+    ring_in = byte_out;
+  end
+
+  always @(negedge ring_clk) begin : ring_monitor
+    if (!ring_listen) begin
+      ring_rx_fill = 0;
+    end else if (ring_rx_fill == 0) begin
+      if (ring_out[7] === 1'b1) begin
+        ring_rx_bytes = {ring_out, 56'h0};
+        ring_rx_edge  = ring_edge;
+        ring_rx_fill  = 1;
+      end else if (ring_out !== 8'h00) begin
+        fail($sformatf("ring_out carries %02h between packets", ring_out));
+      end
+    end else begin
+      ring_rx_bytes[63 - 8 * ring_rx_fill -: 8] = ring_out;
+      ring_rx_fill++;
+      if (ring_rx_fill == 8) begin
+        ring_rx.push_back({ring_rx_bytes, ring_rx_edge});
+        ring_rx_fill = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port assertions
+  // ==========================================================================
+
+  reset_clears_ready: assert property (
+    @(posedge core_clk) disable iff (!port_checks)
+    core_low_edges >= 3 |-> !line_ready)
+    else fail("line_ready high three edges into a core reset");
+
+  reset_clears_valids: assert property (
+    @(posedge core_clk) disable iff (!port_checks)
+    core_low_edges >= 4 |-> !client_valid && !rovh_valid)
+    else fail("client_valid or rovh_valid high four edges into a core reset");
+
+  ready_waits_for_init: assert property (
+    @(posedge core_clk) disable iff (!port_checks)
+    core_high_edges < 256 |-> !line_ready)
+    else fail("line_ready rose before the 256-row initialization could have ended");
+
+  ready_falls_on_reset: assert property (
+    @(posedge core_clk) disable iff (!port_checks)
+    $fell(line_ready) |-> core_low_edges >= 1)
+    else fail("line_ready fell without a core reset");
+
+  rovh_holds_until_taken: assert property (
+    @(posedge core_clk) disable iff (!port_checks || !core_rst_n || core_low_edges > 0)
+    rovh_valid && !rovh_ready |=> rovh_valid && $stable(rovh_data))
+    else fail("rovh_valid fell or rovh_data changed before the transfer");
+
+  always @(line_ready)
+    if (port_checks && ($realtime != core_rise || core_clk !== 1'b1))
+      fail("line_ready changed away from a rising core_clk edge");
+
+  always @(negedge core_clk)
+    if (port_checks && core_settled) begin
+      if ($isunknown({line_ready, client_valid, rovh_valid, ring_out, scan_out}))
+        fail("unknown value on a control output");
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out is %02h in functional mode", scan_out));
+    end
+
+  // ==========================================================================
+  // Ring accesses and registers
+  // ==========================================================================
+
+  int service_count = 256;
+
+  task automatic ring_send(input logic [1:0] kind, input logic [7:0] hops,
+                           input logic [15:0] address, input logic [31:0] data,
+                           output logic [4:0] tag);
+    tag      = ring_tag;
+    ring_tag = ring_tag + 5'd1;
+    ring_tx.push_back({1'b1, kind, tag});
+    ring_tx.push_back(hops);
+    ring_tx.push_back(address[15:8]);
+    ring_tx.push_back(address[7:0]);
+    ring_tx.push_back(data[31:24]);
+    ring_tx.push_back(data[23:16]);
+    ring_tx.push_back(data[15:8]);
+    ring_tx.push_back(data[7:0]);
+  endtask
+
+  task automatic ring_receive(input logic [4:0] tag, input int limit,
+                              output bit found, output logic [63:0] packet);
+    ring_packet_t received;
+    found  = 1'b0;
+    packet = '0;
+    for (int cycle = 0; cycle < limit && !found; cycle++) begin
+      @(posedge ring_clk);
+      while (ring_rx.size() > 0 && !found) begin
+        received = ring_rx.pop_front();
+        if (received.bytes[63:61] == 3'b110 && received.bytes[60:56] == tag) begin
+          found  = 1'b1;
+          packet = received.bytes;
+        end else begin
+          fail($sformatf("unexpected ring packet %016h", received.bytes));
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [15:0] address,
+                             input logic [31:0] data,
+                             output logic [7:0] status, output logic [31:0] value);
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    ring_send(write ? 2'd1 : 2'd0, 8'd0, address, data, tag);
+    ring_receive(tag, 400, found, packet);
+    status = 8'hFF;
+    value  = '0;
+    if (!found) begin
+      fail($sformatf("ring %s of %04h: no response", write ? "write" : "read", address));
+      return;
+    end
+    status = packet[55:48];
+    value  = packet[31:0];
+    if (packet[47:32] !== address)
+      fail($sformatf("ring response for %04h carries address %04h", address, packet[47:32]));
+    if (write && value !== data)
+      fail($sformatf("ring write of %04h returned %08h instead of the write data %08h",
+                     address, value, data));
+  endtask
+
+  function automatic bit core_ready_view();
+    return core_settled && line_ready === 1'b1;
+  endfunction
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0]  expected;
+    logic [7:0]  status;
+    logic [31:0] value;
+    expected = model.expect_status(1'b1, address, core_ready_view());
+    ring_access(1'b1, address, data, status, value);
+    if (status !== expected)
+      fail($sformatf("write %08h to %04h: status %0d, expected %0d", data, address, status, expected));
+    if (status == STATUS_OK)
+      model.write_done(address, data);
+  endtask
+
+  task automatic reg_peek(input logic [15:0] address, output logic [31:0] value,
+                          output bit usable);
+    logic [7:0] expected;
+    logic [7:0] status;
+    expected = model.expect_status(1'b0, address, core_ready_view());
+    ring_access(1'b0, address, 32'h0, status, value);
+    if (status !== expected)
+      fail($sformatf("read of %04h: status %0d, expected %0d", address, status, expected));
+    usable = status == STATUS_OK;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    string text;
+    bit    usable;
+    reg_peek(address, value, usable);
+    if (!usable)
+      return;
+    text = model.check_read(address, value, core_ready_view());
+    if (text != "")
+      fail(text);
+  endtask
+
+  task automatic reg_check(input logic [15:0] address);
+    logic [31:0] value;
+    reg_read(address, value);
+  endtask
+
+  task automatic check_counters();
+    for (int index = 0; index < 8; index++)
+      reg_check(REG_FRAMES + 16'(index));
+  endtask
+
+  task automatic check_service(input int service);
+    for (int field = FIELD_ENABLE; field <= FIELD_ANSWER; field++)
+      reg_check(service_address(service, field));
+  endtask
+
+  task automatic program_service(input int service, input logic [23:0] low,
+                                 input logic [23:0] high, input logic [23:0] rate);
+    reg_write(service_address(service, FIELD_MIN), {8'h0, low});
+    reg_write(service_address(service, FIELD_MAX), {8'h0, high});
+    reg_write(service_address(service, FIELD_NOMINAL), {8'h0, rate});
+    reg_write(service_address(service, FIELD_ENABLE), 32'h1);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  int frame_number [256];
+
+  function automatic logic [79:0] noise();
+    return {$urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [23:0] rate_of(real beats_per_sweep);
+    real scaled;
+    scaled = beats_per_sweep * 65536.0;
+    if (scaled > 16777215.0)
+      scaled = 16777215.0;
+    if (scaled < 0.0)
+      scaled = 0.0;
+    return 24'(longint'(scaled));
+  endfunction
+
+  function automatic real full_rate();
+    return real'(service_count) * 11.0 / 12.0;
+  endfunction
+
+  function automatic void queue_block(input int service, input int count,
+                                      input bit mark = 1'b0, input bit request = 1'b0,
+                                      input logic [7:0] tag = 8'h00,
+                                      input logic [23:0] rate = 24'h0);
+    header_t     fields;
+    line_entry_t entry;
+    fields.service = 8'(service);
+    fields.count   = 4'(count);
+    fields.mark    = mark;
+    fields.request = request;
+    fields.tag     = tag;
+    fields.rate    = rate;
+    fields.spare   = 2'($urandom());
+    entry.valid    = 1'b1;
+    entry.start    = 1'b1;
+    entry.data     = header_beat(fields, noise());
+    line_fifo.push_back(entry);
+    for (int beat = 1; beat < BLOCK_BEATS; beat++) begin
+      entry.start = 1'b0;
+      entry.data  = (beat <= count && count <= MAX_COUNT) ?
+                    payload_beat(service, frame_number[service & 255], beat, noise()) :
+                    filler_beat(beat, noise());
+      line_fifo.push_back(entry);
+    end
+    frame_number[service & 255]++;
+  endfunction
+
+  function automatic void queue_beat(input bit start, input logic [127:0] data);
+    line_entry_t entry;
+    entry.valid = 1'b1;
+    entry.start = start;
+    entry.data  = data;
+    line_fifo.push_back(entry);
+  endfunction
+
+  function automatic void queue_idle(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++)
+      line_fifo.push_back('0);
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_line_empty();
+    while (line_fifo.size() > 0 || line_now.valid)
+      @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_answers(input int limit);
+    for (int cycle = 0; cycle < limit && model.answers_due > 0; cycle++)
+      @(posedge core_clk);
+  endtask
+
+  // Every frame either leaves or, after the stream has been quiet for two
+  // sweeps, is taken as dropped
+  task automatic drain();
+    int quiet;
+    quiet = 2 * service_count + 64;
+    wait_line_empty();
+    while (model.frames_outstanding() > 0 &&
+           core_edge - ((client_last_edge > line_last_edge) ? client_last_edge : line_last_edge) < quiet)
+      @(posedge core_clk);
+    cycles(16);
+    if (ready_mode != READY_LOW)
+      wait_answers(4 * service_count);
+    void'(model.settle());
+  endtask
+
+  task automatic expect_no_loss(input string where);
+    if (model.drop_full != 0)
+      fail($sformatf("%s: %0d frames missing (taken as slot full), none expected", where, model.drop_full));
+  endtask
+
+  task automatic expect_answers_done();
+    if (model.answers_due != 0)
+      fail($sformatf("%0d answers never arrived on rovh", model.answers_due));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic wait_core_ready();
+    int cycle;
+    cycle = 0;
+    while (line_ready !== 1'b1) begin
+      @(posedge core_clk);
+      cycle++;
+      if (cycle == 5000) begin
+        fail("line_ready did not rise within 5000 cycles of the core reset release");
+        finish_run();
+      end
+    end
+    core_settled = 1'b1;
+    line_first_ready = core_edge;
+  endtask
+
+  // The model drops its state once the main reset has certainly acted, so
+  // beats and answers of the first edges after the assertion still count
+  task automatic core_reset_assert(input real phase);
+    @(posedge core_clk);
+    #(phase * core_period_ns);
+    core_rst_n   = 1'b0;
+    core_settled = 1'b0;
+    repeat (5) @(posedge core_clk);
+    line_flush = 1'b1;
+    model.core_reset();
+    @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_release(input real phase);
+    @(posedge core_clk);
+    #(phase * core_period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(input int low_cycles);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n  = 1'b0;
+    ring_listen = 1'b0;
+    ring_tx.delete();
+    ring_rx.delete();
+    repeat (low_cycles) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    if (model.sticky != WAIT_UNKNOWN)
+      model.sticky = WAIT_NO;
+    repeat (3) @(posedge ring_clk);
+    ring_listen = 1'b1;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] value;
+    bit          usable;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (12) @(posedge core_clk);
+    port_checks = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    core_reset_release(0.41);
+    repeat (3) @(posedge ring_clk);
+    ring_listen = 1'b1;
+    wait_core_ready();
+    client_checks = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    reg_peek(REG_SERVICES, value, usable);
+    if (value < 192 || value > 256) begin
+      fail($sformatf("SERVICES reads %0d, outside 192 to 256", value));
+      finish_run();
+    end
+    service_count = value;
+    model.configure(service_count);
+    info($sformatf("SERVICES = %0d", service_count));
+    reg_write(REG_STATUS, 32'h2);
+    model.sticky = WAIT_NO;
+    reg_check(REG_STATUS);
+  endtask
+
+  // ==========================================================================
+  // Sweep position
+  // ==========================================================================
+
+  localparam int PROBE_LAG = 6;
+
+  int     probe_service = -1;
+  longint probe_visit   = 0;
+
+  // A lone one-beat frame of a service at exactly 2 beats per sweep leaves
+  // a few cycles after the sweep visits that service
+  task automatic probe_sweep(input int service);
+    int beats_seen;
+    program_service(service, rate_of(2.0), rate_of(2.0), rate_of(2.0));
+    wait_line_empty();
+    beats_seen = service_beats[service];
+    queue_block(service, 1);
+    for (int cycle = 0; cycle < 4 * service_count && service_beats[service] == beats_seen; cycle++)
+      @(posedge core_clk);
+    if (service_beats[service] == beats_seen) begin
+      fail("sweep probe frame never left");
+      return;
+    end
+    probe_service = service;
+    probe_visit   = service_last_edge[service] - PROBE_LAG;
+    info($sformatf("sweep visits service %0d near edge %0d", service, probe_visit));
+  endtask
+
+  function automatic longint next_visit(input int service, input longint after);
+    longint visit;
+    visit = probe_visit + longint'((service - probe_service + service_count) % service_count);
+    while (visit < after)
+      visit += service_count;
+    return visit;
+  endfunction
+
+  // Pads the line with idle cycles so that the next queued header is
+  // captured on the given edge
+  task automatic align_header(input longint at_edge);
+    longint now;
+    wait_line_empty();
+    now = core_edge;
+    if (at_edge > now + 2)
+      queue_idle(int'(at_edge - now - 2));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int          count;
+    int          rounds;
+    int          list [$];
+    int          order [$];
+    logic [23:0] rate;
+    real         gbps;
+
+    count  = 16;
+    rounds = 48;
+    for (int index = 0; index < count; index++)
+      list.push_back((index * service_count) / count + (index % 3));
+    list[count - 1] = service_count - 1;
+    rate = rate_of(real'(service_count) * 11.0 / 12.0 / real'(count));
+    foreach (list[index])
+      program_service(list[index], rate / 2, rate * 2, rate);
+
+    // full line rate, a new service order each round; round 2 carries a
+    // request for the service's own rate and round 6 the mark
+    for (int round = 0; round < rounds; round++) begin
+      order = list;
+      order.shuffle();
+      foreach (order[index])
+        queue_block(order[index], 11, round == 6, round == 2, 8'(round + index), rate);
+    end
+    window_on = 1'b1;
+    wait_line_empty();
+    window_on = 1'b0;
+
+    gbps = real'(window_beats) * 128.0 / (real'(window_last - window_first + 1) * core_period_ns);
+    if (window_last - window_first + 1 != window_beats)
+      fail($sformatf("line window not full: %0d beats over %0d cycles",
+                     window_beats, window_last - window_first + 1));
+    $display("FIGURE line_gbps %0.2f", gbps);
+    if (gbps < 108.8)
+      fail($sformatf("line rate %0.2f Gb/s below 108.8", gbps));
+
+    drain();
+    expect_no_loss("workload");
+    expect_answers_done();
+    check_counters();
+    for (int index = 0; index < count; index += 7)
+      check_service(list[index]);
+    check_service(list[count - 1]);
+  endtask
+
+  // ==========================================================================
+  // Run: bank_collide
+  // ==========================================================================
+
+  task automatic test_bank_collide();
+    int          count;
+    int          list [$];
+    logic [23:0] rate;
+    int          service;
+
+    count = 20;
+    for (int index = 0; index < count; index++)
+      list.push_back((index * 7 + 1) % service_count);
+    rate = rate_of(real'(service_count) * 6.0 / 12.0 / real'(count));
+    foreach (list[index])
+      program_service(list[index], rate / 4, rate * 4, rate);
+
+    // random services and counts at full line rate, so every bank is read
+    // and written by many services
+    for (int block = 0; block < 480; block++) begin
+      service = list[$urandom_range(count - 1, 0)];
+      queue_block(service, $urandom_range(MAX_COUNT, 1));
+    end
+    wait_line_empty();
+    drain();
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      info($sformatf("bank %2d: %6d beats read, %6d words written",
+                     bank, model.bank_reads[bank], model.bank_writes[bank]));
+      if (model.bank_reads[bank] == 0 || model.bank_writes[bank] == 0)
+        fail($sformatf("bank %0d was not both read and written", bank));
+    end
+    info($sformatf("%0d frames taken as slot full", model.drop_full));
+    check_counters();
+    for (int index = 0; index < count; index += 5)
+      check_service(list[index]);
+  endtask
+
+  // ==========================================================================
+  // Run: burst
+  // ==========================================================================
+
+  task automatic test_burst();
+    int          single;
+    int          list [$];
+    logic [23:0] rate;
+    longint      visit;
+    int          delivered;
+
+    // a single service at full line rate, from an empty buffer and zero
+    // credit, starting right after the sweep has passed it
+    single = 40;
+    rate   = rate_of(4.0);
+    program_service(single, rate_of(1.0), rate_of(8.0), rate);
+    probe_sweep(3);
+    visit = next_visit(single, core_edge + 64);
+    align_header(visit + 16);
+    delivered = model.delivered_frames;
+    for (int block = 0; block < 36; block++)
+      queue_block(single, MAX_COUNT);
+    drain();
+    if (model.drop_full != 0)
+      fail($sformatf("full-rate service from zero credit lost %0d of 36 frames", model.drop_full));
+    if (model.delivered_frames - delivered != 36)
+      fail($sformatf("full-rate service delivered %0d of 36 frames", model.delivered_frames - delivered));
+    check_counters();
+
+    // several slow services: one frame each left waiting, then bursts of
+    // one, two and all of them at line rate
+    for (int index = 0; index < 8; index++) begin
+      list.push_back(60 + 11 * index);
+      program_service(list[index], rate_of(1.0), rate_of(6.0), rate_of(3.0));
+    end
+    foreach (list[index])
+      queue_block(list[index], MAX_COUNT);
+    for (int block = 0; block < 5; block++)
+      queue_block(list[0], MAX_COUNT);
+    for (int block = 0; block < 8; block++) begin
+      queue_block(list[1], MAX_COUNT);
+      queue_block(list[2], MAX_COUNT);
+    end
+    for (int round = 0; round < 6; round++)
+      foreach (list[index])
+        queue_block(list[index], (round % 2 == 0) ? MAX_COUNT : $urandom_range(MAX_COUNT, 1));
+    for (int block = 0; block < 4; block++)
+      foreach (list[index])
+        queue_block(list[(index + block) % 8], MAX_COUNT);
+    drain();
+    info($sformatf("burst: %0d frames taken as slot full", model.drop_full));
+    check_counters();
+    check_service(single);
+    check_service(list[0]);
+    check_service(list[2]);
+  endtask
+
+  // ==========================================================================
+  // Run: dominant
+  // ==========================================================================
+
+  task automatic test_dominant();
+    int          main;
+    int          first;
+    int          second;
+    int          quiet_a;
+    int          quiet_b;
+    logic [23:0] rate;
+    logic [31:0] urgent;
+
+    main    = 17;
+    first   = 90;
+    second  = 91;
+    quiet_a = 150;
+    quiet_b = service_count - 1;
+    rate    = rate_of(real'(service_count) / 12.0 * 10.0 / 12.0 * 11.0);
+    program_service(main, rate / 2, rate_of(255.0), rate);
+    program_service(first, rate_of(1.0), rate_of(16.0), rate_of(4.0));
+    program_service(second, rate_of(1.0), rate_of(16.0), rate_of(4.0));
+    program_service(quiet_a, rate_of(2.0), rate_of(32.0), rate_of(real'(service_count) / 144.0 * 11.0));
+    program_service(quiet_b, rate_of(2.0), rate_of(32.0), rate_of(real'(service_count) / 144.0 * 11.0));
+
+    // ten of every twelve blocks belong to the main service; three times the
+    // two bursting services take over the line together
+    for (int group = 0; group < 48; group++) begin
+      if (group == 10 || group == 25 || group == 40) begin
+        for (int block = 0; block < 10; block++) begin
+          queue_block(first, MAX_COUNT);
+          queue_block(second, MAX_COUNT);
+        end
+      end
+      for (int block = 0; block < 12; block++)
+        if (block == 3)
+          queue_block(quiet_a, MAX_COUNT);
+        else if (block == 9)
+          queue_block(quiet_b, MAX_COUNT);
+        else
+          queue_block(main, (block == 5) ? $urandom_range(MAX_COUNT, 6) : MAX_COUNT);
+    end
+    drain();
+    expect_no_loss("dominant");
+    reg_read(REG_URGENT, urgent);
+    info($sformatf("URGENT reads %0d of %0d beats", urgent, model.client_beats));
+    if (urgent == 0)
+      fail("URGENT did not count the bursts");
+    check_counters();
+    check_service(main);
+    check_service(first);
+    check_service(second);
+  endtask
+
+  // ==========================================================================
+  // Run: resize_up
+  // ==========================================================================
+
+  task automatic test_resize_up();
+    int          service;
+    int          other;
+    logic [23:0] low;
+    logic [23:0] high;
+    longint      visit;
+
+    service = 120;
+    other   = 7;
+    low     = rate_of(8.0);
+    high    = rate_of(full_rate() * 0.8 + 2.0);
+    program_service(service, rate_of(2.0), rate_of(full_rate()), low);
+    program_service(other, rate_of(1.0), rate_of(full_rate()), rate_of(full_rate() * 0.15));
+    probe_sweep(200);
+
+    // low rate: one frame every 11/8 sweeps
+    for (int block = 0; block < 4; block++) begin
+      queue_block(service, MAX_COUNT);
+      queue_idle(int'(real'(service_count) * 11.0 / 8.0) - 24);
+      queue_block(other, MAX_COUNT);
+    end
+    wait_line_empty();
+
+    // request in a count-0 header; the answer comes back accepted
+    queue_block(service, 0, 1'b0, 1'b1, 8'h5A, high);
+    wait_line_empty();
+    wait_answers(200);
+    expect_answers_done();
+
+    // the mark arrives half a sweep away from the service's visit, then the
+    // service runs at four blocks in five
+    visit = next_visit(service, core_edge + 64);
+    align_header(visit + service_count / 2);
+    queue_block(service, MAX_COUNT, 1'b1);
+    for (int block = 0; block < 120; block++)
+      if (block % 5 == 4)
+        queue_block(other, MAX_COUNT);
+      else
+        queue_block(service, MAX_COUNT);
+    drain();
+    expect_no_loss("resize_up");
+    expect_answers_done();
+    check_counters();
+    check_service(service);
+    check_service(other);
+  endtask
+
+  // ==========================================================================
+  // Run: count_zero
+  // ==========================================================================
+
+  task automatic test_count_zero();
+    int          first;
+    int          second;
+    int          third;
+    logic [23:0] rate;
+
+    first  = 33;
+    second = 34;
+    third  = service_count - 2;
+    rate   = rate_of(12.0);
+    program_service(first, rate_of(2.0), rate_of(64.0), rate);
+    program_service(second, rate_of(2.0), rate_of(64.0), rate);
+    program_service(third, rate_of(2.0), rate_of(64.0), rate);
+
+    // a count-0 block as the first block of a service
+    queue_block(first, 0);
+    wait_line_empty();
+    cycles(20);
+    check_service(first);
+    check_counters();
+
+    // count-0 blocks between full ones, back to back and spaced
+    queue_block(first, MAX_COUNT);
+    queue_block(first, 0);
+    queue_block(first, MAX_COUNT);
+    queue_block(first, 0);
+    queue_block(first, 0);
+    queue_block(first, 5);
+    queue_block(second, 0);
+    queue_block(first, 0);
+    queue_block(second, 1);
+    queue_block(first, MAX_COUNT);
+    queue_block(second, 0);
+    queue_block(second, 0);
+    queue_block(second, 2);
+    queue_idle(300);
+    queue_block(third, 0);
+    queue_block(third, 3);
+    queue_idle(40);
+    queue_block(third, 0);
+    for (int block = 0; block < 30; block++)
+      queue_block((block % 3 == 0) ? second : first, (block % 4 == 1) ? 0 : $urandom_range(MAX_COUNT, 1));
+    drain();
+
+    // resize fields in count-0 headers are used as in any other header
+    queue_block(second, 0, 1'b0, 1'b1, 8'h21, rate_of(20.0));
+    wait_line_empty();
+    wait_answers(200);
+    queue_block(second, 0, 1'b1);
+    queue_block(second, MAX_COUNT);
+    queue_block(third, 0);
+    wait_line_empty();
+    cycles(30);
+    drain();
+    expect_no_loss("count_zero");
+    expect_answers_done();
+    check_counters();
+    check_service(first);
+    check_service(second);
+    check_service(third);
+  endtask
+
+  // ==========================================================================
+  // Run: ring_core_reset
+  // ==========================================================================
+
+  // A ring access launched while the core reset is applied partway through
+  // its command bytes must be answered not ready
+  task automatic reset_during_access(input bit write, input int byte_index);
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    logic [15:0] address;
+    address = write ? service_address(5, FIELD_NOMINAL) : REG_FRAMES;
+    @(posedge ring_clk);
+    ring_send(write ? 2'd1 : 2'd0, 8'd0, address, 32'h0012_3456, tag);
+    fork
+      begin
+        repeat (byte_index + 1) @(negedge ring_clk);
+        #1.0;
+        core_rst_n   = 1'b0;
+        core_settled = 1'b0;
+        repeat (5) @(posedge core_clk);
+        line_flush = 1'b1;
+        model.core_reset();
+      end
+      ring_receive(tag, 400, found, packet);
+    join
+    if (!found)
+      fail($sformatf("ring %s with a core reset at byte %0d: no response", write ? "write" : "read", byte_index));
+    else if (packet[55:48] != STATUS_NOT_READY)
+      fail($sformatf("ring %s with a core reset at byte %0d: status %0d, expected not ready",
+                     write ? "write" : "read", byte_index, packet[55:48]));
+
+    // ring-local registers still answer; the core ones do not
+    reg_check(REG_STATUS);
+    reg_check(REG_SERVICES);
+    reg_check(REG_DROP_BAD);
+    repeat (20) @(posedge ring_clk);
+    core_reset_release(0.7);
+    wait_core_ready();
+    repeat (4) @(posedge ring_clk);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS);
+    check_service(5);
+  endtask
+
+  task automatic test_ring_core_reset();
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+
+    program_service(5, rate_of(2.0), rate_of(8.0), rate_of(4.0));
+    queue_block(5, MAX_COUNT);
+    drain();
+
+    // a ring write that arrives while the core initializes
+    core_reset_assert(0.25);
+    cycles(30);
+    core_reset_release(0.5);
+    cycles(20);
+    @(posedge ring_clk);
+    ring_send(2'd1, 8'd0, service_address(5, FIELD_NOMINAL), 32'h0000_7777, tag);
+    ring_receive(tag, 400, found, packet);
+    if (!found)
+      fail("ring write during initialization: no response");
+    else if (packet[55:48] != STATUS_NOT_READY)
+      fail($sformatf("ring write during initialization: status %0d, expected not ready", packet[55:48]));
+    if (line_ready === 1'b1)
+      fail("initialization ended before the ring write was answered; the check did not run");
+    wait_core_ready();
+
+    // an access that starts in the first ring cycle after initialization
+    @(posedge ring_clk);
+    ring_send(2'd1, 8'd0, service_address(5, FIELD_NOMINAL), 32'h0000_4321, tag);
+    ring_receive(tag, 400, found, packet);
+    if (!found)
+      fail("ring write right after initialization: no response");
+    else if (packet[55:48] != STATUS_OK)
+      fail($sformatf("ring write right after initialization: status %0d, expected ok", packet[55:48]));
+    else
+      model.write_done(service_address(5, FIELD_NOMINAL), 32'h0000_4321);
+    check_service(5);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS);
+
+    // core reset alone during a ring write and during a ring read
+    reset_during_access(1'b1, 2);
+    reset_during_access(1'b1, 7);
+    reset_during_access(1'b0, 3);
+    reset_during_access(1'b0, 7);
+
+    // the core works again afterwards
+    program_service(5, rate_of(2.0), rate_of(8.0), rate_of(4.0));
+    program_service(6, rate_of(2.0), rate_of(8.0), rate_of(4.0));
+    for (int block = 0; block < 6; block++) begin
+      queue_block(5, MAX_COUNT);
+      queue_block(6, block + 1);
+    end
+    drain();
+    expect_no_loss("ring_core_reset");
+    check_counters();
+    check_service(5);
+    check_service(6);
+  endtask
+
+  // ==========================================================================
+  // Run: malformed
+  // ==========================================================================
+
+  task automatic test_malformed();
+    int          good;
+    int          off;
+    int          toggled;
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    logic [31:0] value;
+    header_t     fields;
+    bit          usable;
+    logic [15:0] bad [$];
+
+    good    = 10;
+    off     = 11;
+    toggled = 12;
+    program_service(good, rate_of(2.0), rate_of(32.0), rate_of(16.0));
+    program_service(toggled, rate_of(2.0), rate_of(32.0), rate_of(16.0));
+    reg_write(service_address(toggled, FIELD_ENABLE), 32'h0);
+
+    // counters clear on a write of any value
+    queue_block(off, 3);
+    queue_block(good, 15);
+    queue_beat(1'b0, noise());
+    wait_line_empty();
+    cycles(20);
+    for (int index = 0; index < 8; index++)
+      reg_write(REG_FRAMES + 16'(index), $urandom());
+    check_counters();
+
+    // malformed counts, disabled services, and rule order
+    for (int count = 12; count <= 15; count++) begin
+      queue_block(good, count);
+      queue_block(good, MAX_COUNT);
+    end
+    queue_block(off, 4);
+    queue_block(toggled, MAX_COUNT);
+    queue_block(off, 13);
+    queue_block(good, 6);
+    if (service_count < 256) begin
+      queue_block(service_count, 4);
+      queue_block(255, 2);
+      queue_block(good, 3);
+    end else begin
+      info("SERVICES is 256, so no service number lies at or above it; that part is skipped");
+    end
+
+    // framing: stray beats at position 0, a start flag inside a block, and
+    // a demapper that joins in the middle of a block
+    queue_beat(1'b0, noise());
+    queue_beat(1'b0, noise());
+    queue_block(good, 9);
+    queue_block(good, MAX_COUNT);
+    line_fifo[line_fifo.size() - 6].start = 1'b1;
+    for (int beat = 6; beat < BLOCK_BEATS; beat++)
+      queue_beat(1'b0, filler_beat(beat, noise()));
+    queue_block(good, 2);
+    drain();
+    expect_no_loss("malformed");
+    check_counters();
+    check_service(good);
+    check_service(off);
+    check_service(toggled);
+
+    // register map: bad addresses, read-only fields, refused rate writes,
+    // unused bits
+    bad = '{16'h0002, 16'h00FF, 16'h0108, 16'h0FFF, 16'h1008, 16'h100F, 16'h2000, 16'hFFFF};
+    if (service_count < 256)
+      bad.push_back(service_address(service_count, FIELD_ENABLE));
+    foreach (bad[index]) begin
+      reg_write(bad[index], 32'h1);
+      reg_peek(bad[index], value, usable);
+    end
+    reg_write(REG_SERVICES, 32'h40);
+    reg_check(REG_SERVICES);
+    for (int field = FIELD_ACTIVE; field <= FIELD_ANSWER; field++)
+      reg_write(service_address(good, field), 32'h00FF_FFFF);
+    reg_write(service_address(good, FIELD_NOMINAL), 32'h0000_1000);
+    reg_write(service_address(good, FIELD_MIN), 32'h0000_1000);
+    reg_write(service_address(good, FIELD_MAX), 32'h0000_1000);
+    reg_write(service_address(off, FIELD_NOMINAL), 32'hFFFF_FFFF);
+    reg_write(service_address(off, FIELD_MIN), 32'hA5A5_A5A5);
+    reg_write(service_address(off, FIELD_MAX), 32'h5A5A_5A5A);
+    reg_write(service_address(off, FIELD_ENABLE), 32'hFFFF_FFFE);
+    check_service(off);
+    check_service(good);
+
+    // commands for another node pass with the hop count reduced, three
+    // cycles later; reserved kind 3 passes unchanged
+    @(posedge ring_clk);
+    ring_tx_starts.delete();
+    ring_send(2'd0, 8'd1, REG_FRAMES, 32'hDEAD_BEEF, tag);
+    repeat (30) @(posedge ring_clk);
+    if (ring_rx.size() != 1 || ring_tx_starts.size() != 1) begin
+      fail($sformatf("command for the next node: %0d packets returned", ring_rx.size()));
+    end else begin
+      packet = ring_rx[0].bytes;
+      if (packet != {1'b1, 2'd0, tag, 8'd0, REG_FRAMES, 32'hDEAD_BEEF})
+        fail($sformatf("forwarded command %016h", packet));
+      if (ring_rx[0].at_edge - ring_tx_starts[0] != 3)
+        fail($sformatf("forwarding delay %0d ring cycles, expected 3", ring_rx[0].at_edge - ring_tx_starts[0]));
+    end
+    ring_rx.delete();
+    ring_tx_starts.delete();
+    ring_send(2'd3, 8'd0, REG_STATUS, 32'h0102_0304, tag);
+    repeat (30) @(posedge ring_clk);
+    if (ring_rx.size() != 1)
+      fail($sformatf("reserved packet: %0d packets returned", ring_rx.size()));
+    else if (ring_rx[0].bytes != {1'b1, 2'd3, tag, 8'd0, REG_STATUS, 32'h0102_0304})
+      fail($sformatf("reserved packet returned as %016h", ring_rx[0].bytes));
+    ring_rx.delete();
+
+    // header fields that lie in ignored bits do not matter
+    fields         = '0;
+    fields.service = 8'(good);
+    fields.count   = 4'd0;
+    fields.spare   = 2'b11;
+    queue_beat(1'b1, header_beat(fields, '1));
+    for (int beat = 1; beat < BLOCK_BEATS; beat++)
+      queue_beat(1'b0, filler_beat(beat, noise()));
+    drain();
+    check_counters();
+    for (int index = 0; index < 8; index++)
+      reg_write(REG_FRAMES + 16'(index), 32'h0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: rovh
+  // ==========================================================================
+
+  task automatic test_rovh();
+    int          count;
+    int          list [$];
+    logic [31:0] value;
+
+    count = 12;
+    for (int index = 0; index < count; index++) begin
+      list.push_back(3 + 13 * index);
+      program_service(list[index], rate_of(2.0), rate_of(64.0), rate_of(8.0));
+    end
+
+    // ready toggling every cycle, one request per service
+    ready_mode = READY_TOGGLE;
+    foreach (list[index])
+      queue_block(list[index], 0, 1'b0, 1'b1, 8'(16 + index), rate_of(4.0 + index));
+    wait_line_empty();
+    wait_answers(400);
+    expect_answers_done();
+
+    // ready held low for a long stretch: two answers sit in the output and
+    // staging registers, the rest wait as flags
+    ready_mode = READY_LOW;
+    cycles(8);
+    foreach (list[index])
+      queue_block(list[index], (index % 4 == 0) ? 3 : 0, 1'b0, 1'b1, 8'(64 + index), rate_of(10.0));
+    wait_line_empty();
+    cycles(40);
+    check_service(list[0]);
+    check_service(list[count - 1]);
+    cycles(1500);
+    if (answers_total != count)
+      fail($sformatf("%0d answers taken while rovh_ready was low", answers_total - count));
+    ready_mode = READY_HIGH;
+    wait_answers(400);
+    expect_answers_done();
+
+    // ready raised only after the sink has seen rovh_valid; marks take the
+    // pending rates, and out-of-range requests are rejected
+    ready_mode = READY_AFTER_VALID;
+    foreach (list[index])
+      queue_block(list[index], (index % 3 == 0) ? MAX_COUNT : 0, 1'b1, 1'b1, 8'(128 + index),
+                  (index % 2 == 0) ? rate_of(1.0) : rate_of(70.0));
+    wait_line_empty();
+    wait_answers(600);
+    expect_answers_done();
+    foreach (list[index])
+      queue_block(list[index], 0, 1'b0, 1'b1, 8'(192 + index), rate_of(6.0));
+    wait_line_empty();
+    wait_answers(600);
+    expect_answers_done();
+
+    // random ready with payload traffic and marks
+    ready_mode = READY_RANDOM;
+    for (int round = 0; round < 3; round++)
+      foreach (list[index])
+        queue_block(list[index], $urandom_range(MAX_COUNT, 0), round == 1, round == 2,
+                    8'(index), rate_of(real'(2 + round * 9)));
+    wait_line_empty();
+    wait_answers(800);
+    ready_mode = READY_HIGH;
+    drain();
+    expect_answers_done();
+    expect_no_loss("rovh");
+    check_counters();
+    foreach (list[index])
+      if (index % 4 == 1)
+        check_service(list[index]);
+  endtask
+
+  // ==========================================================================
+  // Run: gap
+  // ==========================================================================
+
+  // Counts the watched service's beats from its first beat at or after the
+  // given edge, over the rest of that sweep
+  function automatic int beats_in_sweep(input longint from, output longint first);
+    int total;
+    total = 0;
+    first = -1;
+    foreach (watched_edges[index])
+      if (watched_edges[index] >= from) begin
+        if (first < 0)
+          first = watched_edges[index];
+        if (watched_edges[index] < first + service_count - 16)
+          total++;
+      end
+    return total;
+  endfunction
+
+  task automatic test_gap();
+    int          service;
+    int          other;
+    logic [23:0] rate;
+    longint      resume;
+    longint      first;
+    int          burst;
+    int          limit;
+
+    service = 66;
+    other   = 67;
+    rate    = rate_of(4.0);
+    program_service(service, rate_of(2.0), rate_of(8.0), rate);
+    program_service(other, rate_of(2.0), rate_of(64.0), rate_of(16.0));
+    watched_service = service;
+
+    // at most floor(1 + 4 + 11/16) beats can follow one visit
+    limit = 5;
+
+    // steady frames, each drained before the next arrives
+    for (int block = 0; block < 3; block++) begin
+      queue_block(service, MAX_COUNT);
+      for (int filler = 0; filler < 4 * service_count / 12 + 4; filler++)
+        queue_block(other, (filler % 4 == 0) ? MAX_COUNT : 0);
+    end
+    wait_line_empty();
+
+    // the service pauses for two sweeps with an empty buffer, then resumes
+    while (model.frames[service].size() > 0)
+      @(posedge core_clk);
+    cycles(2 * service_count);
+    resume = core_edge;
+    for (int block = 0; block < 3; block++) begin
+      queue_block(service, MAX_COUNT);
+      for (int filler = 0; filler < 4 * service_count / 12 + 4; filler++)
+        queue_block(other, (filler % 4 == 1) ? MAX_COUNT : 0);
+    end
+    drain();
+    expect_no_loss("gap");
+
+    burst = beats_in_sweep(resume, first);
+    info($sformatf("after the pause: %0d beats in the first sweep (limit %0d)", burst, limit));
+    if (first < 0)
+      fail("no beat of the resumed service");
+    else if (burst > limit)
+      fail($sformatf("service %0d sent %0d beats within one sweep after a pause; credit was kept over the gap",
+                     service, burst));
+    burst = beats_in_sweep(0, first);
+    if (burst > limit)
+      fail($sformatf("service %0d sent %0d beats within one sweep", service, burst));
+    check_counters();
+    check_service(service);
+    check_service(other);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic traffic_round(input int list [$], input int blocks);
+    for (int block = 0; block < blocks; block++)
+      queue_block(list[block % list.size()], (block % 5 == 2) ? $urandom_range(MAX_COUNT, 0) : MAX_COUNT);
+  endtask
+
+  task automatic program_list(input int list [$]);
+    foreach (list[index])
+      program_service(list[index], rate_of(4.0), rate_of(128.0), rate_of(full_rate() / real'(list.size())));
+  endtask
+
+  task automatic test_resets();
+    int          list [$];
+    real         phases [$];
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    logic [31:0] value;
+    bit          usable;
+
+    list   = '{21, 22, 140, service_count - 1};
+    phases = '{0.13, 0.52, 0.91};
+    program_list(list);
+    traffic_round(list, 40);
+    cycles(200);
+
+    // core reset alone at several phases of core_clk in mid-traffic; a
+    // header of a disabled service waits at the pin and must be taken in
+    // the first cycle that line_ready is high
+    foreach (phases[index]) begin
+      core_reset_assert(phases[index]);
+      queue_block(list[0], 4);
+      cycles(10 + 7 * index);
+      core_reset_release(1.0 - phases[index]);
+      wait_core_ready();
+      wait_line_empty();
+      cycles(10);
+      if (model.drop_off != 1 || model.framing != 0)
+        fail("model did not see the waiting header as the first beat");
+      repeat (4) @(posedge ring_clk);
+      check_counters();
+      check_service(list[0]);
+      reg_check(REG_STATUS);
+      reg_write(REG_STATUS, 32'h2);
+      program_list(list);
+      traffic_round(list, 30);
+      cycles(150 + 40 * index);
+    end
+    drain();
+    expect_no_loss("resets after core resets");
+    check_counters();
+
+    // ring reset alone in mid-traffic: traffic goes on, and a packet in the
+    // first ring cycle after the reset is parsed
+    traffic_round(list, 60);
+    cycles(100);
+    ring_reset_pulse(5);
+    ring_send(2'd0, 8'd0, REG_STATUS, 32'h0, tag);
+    ring_receive(tag, 400, found, packet);
+    if (!found)
+      fail("ring packet in the first cycle after the ring reset: no response");
+    else if (packet[55:48] != STATUS_OK || packet[31:0] != 32'h1)
+      fail($sformatf("STATUS after a ring reset: status %0d value %08h", packet[55:48], packet[31:0]));
+    drain();
+    expect_no_loss("resets after a ring reset");
+    check_counters();
+
+    // ring reset while a core access is in flight: the response is lost and
+    // the write is either done or not
+    reg_write(service_address(150, FIELD_NOMINAL), 32'h0000_1111);
+    @(posedge ring_clk);
+    ring_send(2'd1, 8'd0, service_address(150, FIELD_NOMINAL), 32'h0000_2222, tag);
+    repeat (10) @(posedge ring_clk);
+    ring_reset_pulse(4);
+    repeat (40) @(posedge ring_clk);
+    if (ring_rx.size() != 0)
+      fail("response of an access cut by a ring reset came out");
+    ring_rx.delete();
+    reg_peek(service_address(150, FIELD_NOMINAL), value, usable);
+    if (value != 32'h1111 && value != 32'h2222)
+      fail($sformatf("NOMINAL after a write cut by a ring reset reads %08h", value));
+    model.write_done(service_address(150, FIELD_NOMINAL), value);
+
+    // everything works afterwards
+    traffic_round(list, 24);
+    drain();
+    expect_no_loss("resets at the end");
+    check_counters();
+    foreach (list[index])
+      check_service(list[index]);
+  endtask
+
+  // ==========================================================================
+  // Run: protocol
+  // ==========================================================================
+
+  localparam string CASE_LIST = "tests/cases/resize_cases.txt";
+
+  logic [63:0] case_steps [0:255];
+
+  // One case drives four services of its own through header sequences; see
+  // the case files for the step format
+  task automatic settle_case(input int services [4]);
+    ready_mode = READY_HIGH;
+    drain();
+    expect_answers_done();
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_check(service_address(services[slot], FIELD_ANSWER));
+      reg_check(service_address(services[slot], FIELD_PENDING));
+      reg_check(service_address(services[slot], FIELD_NOMINAL));
+      reg_check(service_address(services[slot], FIELD_ACTIVE));
+    end
+    reg_check(REG_STRAY_MARK);
+    reg_check(REG_OVERRUN);
+  endtask
+
+  task automatic run_case(input string path, input int index);
+    int          file;
+    int          services [4];
+    logic [63:0] step;
+    int          service;
+    logic [31:0] value;
+    bit          usable;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      return;
+    end
+    $fclose(file);
+    for (int row = 0; row < 256; row++)
+      case_steps[row] = '0;
+    $readmemh(path, case_steps);
+    info($sformatf("case %s", path));
+
+    for (int slot = 0; slot < 4; slot++) begin
+      services[slot] = 8 + 5 * index + slot;
+      program_service(services[slot], 24'h020000, 24'h100000, 24'h040000);
+    end
+
+    for (int row = 0; row < 256; row++) begin
+      step = case_steps[row];
+      case (step[63:60])
+        4'd0: begin
+          settle_case(services);
+          return;
+        end
+        4'd1: begin
+          service = services[step[57:56]];
+          if (step[13] && model.answers[service].size() > 0 && model.waiting[service] == WAIT_UNKNOWN) begin
+            if (ready_mode == READY_LOW) begin
+              reg_peek(service_address(service, FIELD_ANSWER), value, usable);
+              model.resolve_waiting(service, value[11]);
+            end else begin
+              fail($sformatf("%s step %0d: request while an answer may be waiting and rovh_ready moves", path, row));
+            end
+          end
+          queue_block(service, step[11:8], step[12], step[13], step[23:16], step[47:24]);
+          wait_line_empty();
+          cycles(24);
+        end
+        4'd2: begin
+          case (step[1:0])
+            2'd0:    ready_mode = READY_LOW;
+            2'd1:    ready_mode = READY_HIGH;
+            2'd2:    ready_mode = READY_TOGGLE;
+            default: ready_mode = READY_AFTER_VALID;
+          endcase
+          cycles(4);
+        end
+        4'd3: cycles(int'(step[31:0]));
+        4'd4: settle_case(services);
+        default: fail($sformatf("%s step %0d: unknown operation %016h", path, row, step));
+      endcase
+    end
+    settle_case(services);
+  endtask
+
+  task automatic test_protocol();
+    int    file;
+    int    index;
+    string line;
+    string path;
+    file = $fopen(CASE_LIST, "r");
+    if (file == 0) begin
+      fail($sformatf("case list %s cannot be read", CASE_LIST));
+      return;
+    end
+    index = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      path = "";
+      for (int position = 0; position < line.len(); position++)
+        if (line[position] != "\n" && line[position] != "\r" && line[position] != " ")
+          path = {path, string'(line[position])};
+      if (path.len() == 0 || path[0] == "#")
+        continue;
+      run_case(path, index);
+      index++;
+    end
+    $fclose(file);
+    if (index == 0)
+      fail("no resize case was run");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    for (int service = 0; service < 256; service++) begin
+      frame_number[service]       = 0;
+      service_last_edge[service] = 0;
+      service_beats[service]     = 0;
+    end
+
+    power_up();
+    case (test_name)
+      "workload":        test_workload();
+      "bank_collide":    test_bank_collide();
+      "burst":           test_burst();
+      "dominant":        test_dominant();
+      "resize_up":       test_resize_up();
+      "count_zero":      test_count_zero();
+      "ring_core_reset": test_ring_core_reset();
+      "malformed":       test_malformed();
+      "rovh":            test_rovh();
+      "gap":             test_gap();
+      "resets":          test_resets();
+      "protocol":        test_protocol();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
