@@ -282,7 +282,10 @@ Each writer writes only its own field through the bit mask, so the
 read-modify-write of the phase never overwrites a new rate. The sweep has
 priority on both ports of a register file, and it uses each file on alternate
 cycles, so a rate write or a read for the header pipeline or the ring waits at
-most two cycles. Rates are in beats per sweep with 16 fraction bits, so a
+most two cycles. The one exception is at the wrap of an odd ``SERVICES``,
+where two consecutive services use one file. A pending-rate read that finds
+its file busy on its first edge then takes the port on its second edge, and
+the sweep skips one cycle. Rates are in beats per sweep with 16 fraction bits, so a
 full-rate service collects up to about 235 credits per sweep.
 
 4.5 Count loop (``bwa_count_loop``)
@@ -624,7 +627,7 @@ port. The pipeline keeps the edges below, which were decided with the model
                back; waiting flag set when the answer stays in memory
    H+4         allowed range and mark decision to the count loop;
                pending-rate write requested when the request is accepted
-   H+5 to H+7  pending-rate write done (the sweep goes first)
+   H+6 to H+8  pending-rate write done (the sweep goes first)
    ==========  =================================================================
 
 A header may start once every action of the previous header is done, which is

@@ -2,75 +2,75 @@
 # config.mk : ORFS settings of cashmere_bwa, by stage
 # ============================================================================
 
-export BWA_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-export BWA_FLOW  := $(BWA_ROOT)/flow
+export BWA_ROOT                := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BWA_FLOW                := $(BWA_ROOT)/flow
 
 # ---------------------------------------------------------------- design
 
-export DESIGN_NAME      = cashmere_bwa
-export DESIGN_NICKNAME  = cashmere_bwa
-export PLATFORM         = asap7
+export DESIGN_NAME             = cashmere_bwa
+export DESIGN_NICKNAME         = cashmere_bwa
+export PLATFORM                = asap7
 
-export VERILOG_FILES    = $(addprefix $(BWA_ROOT)/, \
+export VERILOG_FILES           = $(addprefix $(BWA_ROOT)/, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BWA_ROOT)/design.json"))["files"]))'))
-export SDC_FILE         = $(BWA_FLOW)/sdc/cashmere_bwa_func.sdc
+export SDC_FILE                = $(BWA_FLOW)/sdc/cashmere_bwa_func.sdc
 
-MACROS                  = fakeram7_256x256 fakeregfile_128x64 fakeram_256x64
-export ADDITIONAL_LEFS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-export ADDITIONAL_LIBS  = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+MACROS                         = fakeram7_256x256 fakeregfile_128x64 fakeram_256x64
+export ADDITIONAL_LEFS         = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS         = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # The register file ships no layout.
-export GDS_ALLOW_EMPTY  = fake.*
+export GDS_ALLOW_EMPTY         = fake.*
 
 # ---------------------------------------------------------------- corners and cells
 
 # Flops and clock buffers take the first Vt named.
-export ASAP7_USE_VT     = LVT RVT SLVT
-export CORNER           = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
 
 # The macros have a typical view only, so it stands in at both corners.
-export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-export NUM_CORES        = 8
+export NUM_CORES               = 8
 
 # The flow reads the functional constraints with scan_en free, so that the
 # scan enable net is buffered and the shift paths are repaired too.
-export BWA_SCAN_EN_FREE       = 1
+export BWA_SCAN_EN_FREE        = 1
 
 # ---------------------------------------------------------------- synthesis
 
-export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 1176
-export ADDER_MAP_FILE         =
-export DFF_LIB_FILE           = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export SYNTH_HDL_FRONTEND      = slang
+export ABC_CLOCK_PERIOD_IN_PS  = 1176
+export ADDER_MAP_FILE          =
+export DFF_LIB_FILE            = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 
 # ---------------------------------------------------------------- floorplan
 
-export PRE_FLOORPLAN_TCL   = $(BWA_FLOW)/scripts/outline.tcl
-export POST_FLOORPLAN_TCL  = $(BWA_FLOW)/scripts/scan_replace.tcl
-export IO_CONSTRAINTS      = $(BWA_FLOW)/scripts/pins.tcl
-export MACRO_PLACEMENT_TCL = $(BWA_FLOW)/scripts/macros.tcl
-export TAPCELL_TCL         = $(BWA_FLOW)/scripts/taps.tcl
-export PDN_TCL             = $(BWA_FLOW)/scripts/power_grid.tcl
+export PRE_FLOORPLAN_TCL       = $(BWA_FLOW)/scripts/outline.tcl
+export POST_FLOORPLAN_TCL      = $(BWA_FLOW)/scripts/scan_replace.tcl
+export IO_CONSTRAINTS          = $(BWA_FLOW)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL     = $(BWA_FLOW)/scripts/macros.tcl
+export TAPCELL_TCL             = $(BWA_FLOW)/scripts/taps.tcl
+export PDN_TCL                 = $(BWA_FLOW)/scripts/power_grid.tcl
 
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 1
+export MACRO_ROWS_HALO_Y       = 1
 
 # ---------------------------------------------------------------- placement
 
-export PLACE_DENSITY          = 0.55
-export POST_GLOBAL_PLACE_TCL  = $(BWA_FLOW)/scripts/scan_stitch.tcl
+export PLACE_DENSITY           = 0.55
+export POST_GLOBAL_PLACE_TCL   = $(BWA_FLOW)/scripts/scan_stitch.tcl
 
 # ---------------------------------------------------------------- clock tree
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(BWA_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(BWA_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN       = 10
 
 # ---------------------------------------------------------------- final report
 
 # M8 and M9 carry the mesh, and the platform gives them no resistance.
-export PRE_FINAL_REPORT_TCL   = $(BWA_FLOW)/scripts/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL    = $(BWA_FLOW)/scripts/layer_rc.tcl

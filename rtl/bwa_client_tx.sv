@@ -15,11 +15,16 @@ module bwa_client_tx (
 );
 
   logic data_clk;
+  logic data_enable;
 
-  // service and data hold while no beat is sent
+  // Service and data hold while no beat is sent. A beat still in the read
+  // pipeline when reset arrives is not loaded, because client_valid is
+  // cleared on that edge.
+  assign data_enable = read_valid & rst_n;
+
   bwa_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (data_enable),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );

@@ -46,6 +46,16 @@ module bwa_picker #(
     return pick;
   endfunction
 
+  // bits above the set bit of a one-hot vector
+  function automatic logic [15:0] above_one(input logic [15:0] onehot);
+    logic [15:0] above;
+    above[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      above[i] = |(onehot & ((16'd1 << i) - 16'd1));
+    end
+    return above;
+  endfunction
+
   function automatic logic [3:0] encode(input logic [15:0] onehot);
     logic [3:0] index;
     index = '0;
@@ -80,6 +90,7 @@ module bwa_picker #(
 
   logic [15:0]         group_win;
   logic [15:0]         group_pick [16];
+  logic                any_request;
 
   // --------------------------------------------------------------------------
   // Sweep credit
@@ -88,22 +99,39 @@ module bwa_picker #(
   // The credit of a service is credit_stored minus credit_taken. The take of
   // a grant is only flagged at the grant edge and subtracted one cycle later,
   // which keeps the 9-bit update out of the grant loop.
-  logic [8:0]   credit_left [256];
+  logic [8:0]   credit_left [SERVICES];
   logic [255:0] credit_hits;
   logic [8:0]   credit_selected;
+  logic         taken_selected;
+  logic [9:0]   credit_add_less;
   logic [9:0]   credit_sum;
+  logic [9:0]   credit_sum_less;
   logic [8:0]   credit_added;
 
   // AND-OR select on the decoded service, which is already needed per service
   always_comb begin
     credit_selected = 9'd0;
-    for (int i = 0; i < 256; i++) begin
-      credit_selected = credit_selected | ({9{credit_hits[i]}} & credit_left[i]);
+    taken_selected  = 1'b0;
+    for (int i = 0; i < SERVICES; i++) begin
+      credit_selected = credit_selected | ({9{credit_hits[i]}} & credit_stored[i]);
+      taken_selected  = taken_selected | (credit_hits[i] & credit_taken[i]);
     end
   end
 
-  assign credit_sum   = {1'b0, credit_selected} + {1'b0, credit_add};
-  assign credit_added = credit_sum[9] ? 9'd511 : credit_sum[8:0];
+  // Both sums are formed at once and the pending take picks one. The
+  // decremented add wraps to 1023 for an add of 0, which is only used with a
+  // take, so the stored credit is at least 1 and the 10-bit sum is exact.
+  assign credit_add_less = {1'b0, credit_add} - 10'd1;
+  assign credit_sum      = {1'b0, credit_selected} + {1'b0, credit_add};
+  assign credit_sum_less = {1'b0, credit_selected} + credit_add_less;
+
+  always_comb begin
+    if (taken_selected) begin
+      credit_added = credit_sum_less[9] ? 9'd511 : credit_sum_less[8:0];
+    end else begin
+      credit_added = credit_sum[9] ? 9'd511 : credit_sum[8:0];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Service state and eligibility
@@ -248,7 +276,6 @@ module bwa_picker #(
       assign rd_half[s]          = 1'b1;
       assign rd_left[s]          = 4'd0;
       assign credit_hits[s]      = 1'b0;
-      assign credit_left[s]      = 9'd0;
       assign critical_request[s] = 1'b0;
       assign urgent_request[s]   = 1'b0;
       assign credit_request[s]   = 1'b0;
@@ -262,19 +289,22 @@ module bwa_picker #(
 
   // The search starts after the last granted service: its own group above
   // that member first, then the groups after it, then the ring again from
-  // group 0. This is the order of a flat ring. The pointer is grant_service,
-  // decoded here in parallel with the eligibility.
+  // group 0. This is the order of a flat ring. The pointer is kept as the
+  // last group, one-hot, and a flag on each member above the last grant in
+  // that group, so that no decoder and no wide fanout sit at the start of the
+  // grant loop. Reset points at service 255.
   logic [15:0] last_group;
   logic [15:0] after_group;
-  logic [15:0] upper_member;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      last_group[i]   = grant_service[7:4] == 4'(i);
-      after_group[i]  = 4'(i) > grant_service[7:4];
-      upper_member[i] = 4'(i) > grant_service[3:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_group <= 16'h8000;
+    end else if (any_request) begin
+      last_group <= group_win;
     end
   end
+
+  assign after_group = above_one(last_group);
 
   // --------------------------------------------------------------------------
   // Group stage
@@ -300,14 +330,23 @@ module bwa_picker #(
     logic [15:0] critical_pick;
     logic [15:0] urgent_pick;
     logic [15:0] credit_pick;
+    logic [15:0] upper_member;
 
     assign critical_member = critical_request[16*g +: 16];
     assign urgent_member   = urgent_request[16*g +: 16];
     assign credit_member   = credit_request[16*g +: 16];
 
-    assign critical_upper = critical_member & upper_member & {16{last_group[g]}};
-    assign urgent_upper   = urgent_member & upper_member & {16{last_group[g]}};
-    assign credit_upper   = credit_member & upper_member & {16{last_group[g]}};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper_member <= 16'h0000;
+      end else if (any_request) begin
+        upper_member <= {16{group_win[g]}} & above_one(group_pick[g]);
+      end
+    end
+
+    assign critical_upper = critical_member & upper_member;
+    assign urgent_upper   = urgent_member & upper_member;
+    assign credit_upper   = credit_member & upper_member;
 
     assign group_critical[g] = |critical_member;
     assign group_urgent[g]   = |urgent_member;
@@ -350,49 +389,64 @@ module bwa_picker #(
   // Top stage
   // --------------------------------------------------------------------------
 
-  logic [15:0] critical_win;
-  logic [15:0] urgent_win;
-  logic [15:0] credit_win;
   logic        any_critical;
   logic        any_urgent;
-  logic        any_request;
   logic [3:0]  win_member;
   logic [3:0]  win_bank;
   logic        win_half;
 
-  function automatic logic [15:0] group_round_robin(
-    input logic [15:0] request,
-    input logic [15:0] upper,
-    input logic [15:0] last,
-    input logic [15:0] after
-  );
-    logic [15:0] request_after;
-    request_after = request & after;
-    if (|upper) begin
-      return last;
-    end else if (|request_after) begin
-      return first_one(request_after);
-    end
-    return first_one(request);
-  endfunction
+  // The ring order is written out as nine exclusive cases, class first and
+  // then upper part of the last group, groups after it, all groups. Each case
+  // needs only ORs of the group flags, which keeps the select shallow.
+  logic        critical_upper_any;
+  logic        urgent_upper_any;
+  logic        credit_upper_any;
+  logic [15:0] critical_after;
+  logic [15:0] urgent_after;
+  logic [15:0] credit_after;
+  logic        critical_after_any;
+  logic        urgent_after_any;
+  logic        credit_after_any;
+  logic        any_credit;
+  logic        take_last;
+  logic        take_critical_after;
+  logic        take_critical_all;
+  logic        take_urgent_after;
+  logic        take_urgent_all;
+  logic        take_credit_after;
+  logic        take_credit_all;
 
-  assign critical_win = group_round_robin(group_critical, upper_critical, last_group, after_group);
-  assign urgent_win   = group_round_robin(group_urgent, upper_urgent, last_group, after_group);
-  assign credit_win   = group_round_robin(group_credit, upper_credit, last_group, after_group);
+  assign critical_after = group_critical & after_group;
+  assign urgent_after   = group_urgent & after_group;
+  assign credit_after   = group_credit & after_group;
 
-  assign any_critical = |group_critical;
-  assign any_urgent   = |group_urgent;
-  assign any_request  = any_urgent | (|group_credit);
+  assign critical_upper_any = |upper_critical;
+  assign urgent_upper_any   = |upper_urgent;
+  assign credit_upper_any   = |upper_credit;
+  assign critical_after_any = |critical_after;
+  assign urgent_after_any   = |urgent_after;
+  assign credit_after_any   = |credit_after;
+  assign any_critical       = |group_critical;
+  assign any_urgent         = |group_urgent;
+  assign any_credit         = |group_credit;
+  assign any_request        = any_urgent | any_credit;
 
-  always_comb begin
-    if (any_critical) begin
-      group_win = critical_win;
-    end else if (any_urgent) begin
-      group_win = urgent_win;
-    end else begin
-      group_win = credit_win;
-    end
-  end
+  // critical requests are a subset of urgent ones
+  assign take_last           = critical_upper_any | (~any_critical & urgent_upper_any) | (~any_urgent & credit_upper_any);
+  assign take_critical_after = ~critical_upper_any & critical_after_any;
+  assign take_critical_all   = ~critical_upper_any & ~critical_after_any & any_critical;
+  assign take_urgent_after   = ~any_critical & ~urgent_upper_any & urgent_after_any;
+  assign take_urgent_all     = ~any_critical & ~urgent_upper_any & ~urgent_after_any & any_urgent;
+  assign take_credit_after   = ~any_urgent & ~credit_upper_any & credit_after_any;
+  assign take_credit_all     = ~any_urgent & ~credit_upper_any & ~credit_after_any & any_credit;
+
+  assign group_win = ({16{take_last}} & last_group)
+                   | ({16{take_critical_after}} & first_one(critical_after))
+                   | ({16{take_critical_all}} & first_one(group_critical))
+                   | ({16{take_urgent_after}} & first_one(urgent_after))
+                   | ({16{take_urgent_all}} & first_one(group_urgent))
+                   | ({16{take_credit_after}} & first_one(credit_after))
+                   | ({16{take_credit_all}} & first_one(group_credit));
 
   always_comb begin
     win_member = 4'd0;

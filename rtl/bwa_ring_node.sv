@@ -115,7 +115,7 @@ module bwa_ring_node #(
       hop_pending  <= 1'b0;
       blank_packet <= 1'b0;
     end else begin
-      hop_pending <= mid_start && mid_command && in_byte != 8'h00 && !send_active;
+      hop_pending <= mid_start && mid_command && in_byte != 8'h00;
       if (mid_start) begin
         blank_packet <= take || send_active;
       end

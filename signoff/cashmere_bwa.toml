@@ -54,6 +54,39 @@ stage  = "layout"
 reason = "scan flops, chains and the scan_out gates are added after the floorplan and after global placement"
 
 
+# ---------------------------------------------------------------- power
+
+[power]
+mode = "func"
+# The chip's bump pitch is not fixed yet. Each rail is fed on every other of
+# its M9 straps (43.2 um apart) at three heights 50 um apart, the two rails
+# alternating.
+sources.VDD = [
+  ["M9", 11.36, 25.0], ["M9", 11.36, 75.0], ["M9", 11.36, 125.0], ["M9", 54.56, 25.0],
+  ["M9", 54.56, 75.0], ["M9", 54.56, 125.0], ["M9", 97.76, 25.0], ["M9", 97.76, 75.0],
+  ["M9", 97.76, 125.0], ["M9", 140.96, 25.0], ["M9", 140.96, 75.0], ["M9", 140.96, 125.0],
+  ["M9", 184.16, 25.0], ["M9", 184.16, 75.0], ["M9", 184.16, 125.0], ["M9", 227.36, 25.0],
+  ["M9", 227.36, 75.0], ["M9", 227.36, 125.0], ["M9", 270.56, 25.0], ["M9", 270.56, 75.0],
+  ["M9", 270.56, 125.0], ["M9", 313.76, 25.0], ["M9", 313.76, 75.0], ["M9", 313.76, 125.0],
+  ["M9", 356.96, 25.0], ["M9", 356.96, 75.0], ["M9", 356.96, 125.0], ["M9", 400.16, 25.0],
+  ["M9", 400.16, 75.0], ["M9", 400.16, 125.0], ["M9", 443.36, 25.0], ["M9", 443.36, 75.0],
+  ["M9", 443.36, 125.0], ["M9", 486.56, 25.0], ["M9", 486.56, 75.0], ["M9", 486.56, 125.0],
+  ["M9", 529.76, 25.0], ["M9", 529.76, 75.0], ["M9", 529.76, 125.0], ["M9", 572.96, 25.0],
+  ["M9", 572.96, 75.0], ["M9", 572.96, 125.0],
+]
+sources.VSS = [
+  ["M9", 29.16, 25.0], ["M9", 29.16, 75.0], ["M9", 29.16, 125.0], ["M9", 72.36, 25.0],
+  ["M9", 72.36, 75.0], ["M9", 72.36, 125.0], ["M9", 115.56, 25.0], ["M9", 115.56, 75.0],
+  ["M9", 115.56, 125.0], ["M9", 158.76, 25.0], ["M9", 158.76, 75.0], ["M9", 158.76, 125.0],
+  ["M9", 201.96, 25.0], ["M9", 201.96, 75.0], ["M9", 201.96, 125.0], ["M9", 245.16, 25.0],
+  ["M9", 245.16, 75.0], ["M9", 245.16, 125.0], ["M9", 288.36, 25.0], ["M9", 288.36, 75.0],
+  ["M9", 288.36, 125.0], ["M9", 331.56, 25.0], ["M9", 331.56, 75.0], ["M9", 331.56, 125.0],
+  ["M9", 374.76, 25.0], ["M9", 374.76, 75.0], ["M9", 374.76, 125.0], ["M9", 417.96, 25.0],
+  ["M9", 417.96, 75.0], ["M9", 417.96, 125.0], ["M9", 461.16, 25.0], ["M9", 461.16, 75.0],
+  ["M9", 461.16, 125.0], ["M9", 504.36, 25.0], ["M9", 504.36, 75.0], ["M9", 504.36, 125.0],
+  ["M9", 547.56, 25.0], ["M9", 547.56, 75.0], ["M9", 547.56, 125.0],
+]
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

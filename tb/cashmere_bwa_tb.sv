@@ -181,8 +181,11 @@ module cashmere_bwa_tb;
       line_flush = 1'b0;
       advance    = 1'b1;
     end
-    if (advance)
-      line_now = (line_fifo.size() > 0) ? line_fifo.pop_front() : '0;
+    if (advance) begin
+      line_now = '0;
+      if (line_fifo.size() > 0)
+        line_now = line_fifo.pop_front();
+    end
     line_valid = line_now.valid;
     line_start = line_now.start;
     line_data  = line_now.data;
@@ -279,7 +282,9 @@ module cashmere_bwa_tb;
 
   always @(negedge ring_clk) begin : ring_driver
     logic [7:0] byte_out;
-    byte_out = (ring_tx.size() > 0) ? ring_tx.pop_front() : 8'h00;
+    byte_out = 8'h00;
+    if (ring_tx.size() > 0)
+      byte_out = ring_tx.pop_front();
     if (ring_tx_left == 0 && byte_out[7]) begin
       ring_tx_starts.push_back(ring_edge);
       ring_tx_left = 7;
@@ -326,7 +331,7 @@ module cashmere_bwa_tb;
 
   ready_waits_for_init: assert property (
     @(posedge core_clk) disable iff (!port_checks)
-    core_high_edges < 256 |-> !line_ready)
+    core_low_edges == 0 && core_high_edges < 256 |-> !line_ready)
     else fail("line_ready rose before the 256-row initialization could have ended");
 
   ready_falls_on_reset: assert property (

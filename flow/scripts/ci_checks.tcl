@@ -43,12 +43,103 @@ verdict "sdc_objects $mode" [expr {[llength $unmatched] == 0}] \
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
-verdict "unconstrained $mode" [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
-if {$unconstrained} {
-  puts [string range $report 0 4000]
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listed [regexp -all -inline -line {^  \S+$} [sta::redirect_string_end]]
+
+# An endpoint that check_setup lists is still timed when a path delay reaches
+# it (the reset inputs). In func the chain heads' SI pins are left out on
+# purpose, because scan_in is false there and timed in shift. In shift the
+# timer stops the clock at every clock gate whose SE is held at 1, so the
+# registers behind the gates are left to sign-off, which times them. An
+# untimed path is judged by its worst startpoint, or by the register that
+# drives it when the stopped clock leaves no path at all.
+
+# A register is behind a clock gate when an ICG drives its clock.
+proc gated {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  set net [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $cell]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
+
+# Register or port that drives an endpoint through buffers and inverters, by
+# name.
+proc driving_register {name} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.*)/([^/]+)$} $name -> inst pin]} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  } else {
+    set bterm [$block findBTerm $name]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [string map {\\[ [ \\] ]} [$driver getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set unconstrained {}
+set excused 0
+foreach name $listed {
+  set name [string trim $name]
+  set pin [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay max -format end
+  set timed [expr {![string match "*No paths found*" [sta::redirect_string_end]]}]
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay max -unconstrained
+  set start ""
+  regexp -line {^Startpoint: (\S+)} [sta::redirect_string_end] -> start
+  set start [regsub {/[A-Z]+$} $start {}]
+  set end   [regsub {/[A-Z]+$} $name {}]
+  if {$timed
+      || ($mode eq "func" && [string match */SI $name] && [string match scan_in* [driving_register $name]])
+      || ($mode eq "shift" && ([gated $end] || [gated $start] || [gated [driving_register $name]]))} {
+    incr excused
+  } else {
+    lappend unconstrained $name
+  }
+}
+verdict "unconstrained $mode" [expr {[llength $unconstrained] == 0}] \
+  "[llength $unconstrained] unconstrained endpoints, [llength $listed] listed and $excused of them excused [lrange $unconstrained 0 4]"
 
 # check_setup counts both clocks of a mux at every register although the
 # case analysis passes one, and the resets carry only a maximum delay. Such
