@@ -100,6 +100,8 @@ module bwa_line_rx #(
   logic         disabled;
   logic         slot_full;
   logic         accept;
+  logic         slot_drop;
+  logic         header_pass;
 
   assign field_service = pin_data[7:0];
   assign field_count   = pin_data[11:8];
@@ -110,6 +112,12 @@ module bwa_line_rx #(
   assign disabled  = ~enable_all[field_service];
   assign slot_full = (field_count != 4'd0) & check_busy;
   assign accept    = header_beat & ~malformed & ~disabled & ~slot_full;
+
+  // A block dropped for a full slot loses only its payload. Its header still
+  // passes the count loop and the adjustment unit as a header of count 0, so
+  // that a mark or a request in it is not lost.
+  assign slot_drop   = header_beat & ~malformed & ~disabled & slot_full;
+  assign header_pass = accept | slot_drop;
 
   // --------------------------------------------------------------------------
   // Header registers (W1)
@@ -131,12 +139,12 @@ module bwa_line_rx #(
       count_drop_full <= 1'b0;
       count_framing   <= 1'b0;
     end else begin
-      header_valid    <= accept;
+      header_valid    <= header_pass;
       accept_valid    <= accept & (field_count != 4'd0);
       count_frames    <= accept;
       count_drop_bad  <= header_beat & malformed;
       count_drop_off  <= header_beat & ~malformed & disabled;
-      count_drop_full <= header_beat & ~malformed & ~disabled & slot_full;
+      count_drop_full <= slot_drop;
       count_framing   <= beat_valid & ((position == 4'd0) ^ pin_start);
       if (header_beat) begin
         block_write <= accept & (field_count != 4'd0);
@@ -145,9 +153,9 @@ module bwa_line_rx #(
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (header_pass) begin
       header_service <= field_service;
-      header_count   <= field_count;
+      header_count   <= slot_drop ? 4'd0 : field_count;
       header_mark    <= pin_data[12];
       header_request <= pin_data[13];
       header_tag     <= pin_data[23:16];

@@ -54,6 +54,26 @@ stage  = "layout"
 reason = "scan flops, chains and the scan_out gates are added after the floorplan and after global placement"
 
 
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "rovh_data[18]", "rovh_data[19]", "rovh_data[20]", "rovh_data[21]",
+  "rovh_data[22]", "rovh_data[23]", "rovh_data[24]", "rovh_data[25]",
+  "rovh_data[26]", "rovh_data[27]", "rovh_data[28]", "rovh_data[29]",
+  "rovh_data[30]", "rovh_data[31]", "rovh_data[32]", "rovh_data[33]",
+  "rovh_data[34]", "rovh_data[35]", "rovh_data[36]", "rovh_data[37]",
+  "rovh_data[38]", "rovh_data[39]", "rovh_data[40]", "rovh_data[41]",
+  "rovh_data[42]", "rovh_data[43]", "rovh_data[44]", "rovh_data[45]",
+  "rovh_data[46]", "rovh_data[47]", "rovh_data[48]", "rovh_data[49]",
+  "rovh_data[50]", "rovh_data[51]", "rovh_data[52]", "rovh_data[53]",
+  "rovh_data[54]", "rovh_data[55]", "rovh_data[56]", "rovh_data[57]",
+  "rovh_data[58]", "rovh_data[59]", "rovh_data[60]", "rovh_data[61]",
+  "rovh_data[62]", "rovh_data[63]",
+]
+reason = "bits 63:18 of the answer word are zero by the interface definition"
+
 # ---------------------------------------------------------------- power
 
 [power]

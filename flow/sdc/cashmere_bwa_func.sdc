@@ -50,7 +50,6 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeram_256x64} {
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
-set test_outside [at_mean_arrival test_clk]
 
 # ---------------------------------------------------------------- core_clk, line and reverse overhead
 
@@ -78,11 +77,11 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out[*]}]
 
 # ---------------------------------------------------------------- test_clk, scan
 
-set_input_delay  {*}$test_outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$test_outside -min 0    [get_ports {scan_in[*]}]
-
-# scan_en holds every scan flop on D, so nothing is captured from scan_in.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_en holds every scan flop on D, so scan_in only reaches the first SI of
+# each chain, across from test_clk. It is bounded like an asynchronous input.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# The flops ignore SI in this mode.
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # ---------------------------------------------------------------- crossings into the core domain
 
