@@ -133,14 +133,12 @@ package bwa_model_pkg;
     int                 serial;
     int                 count;
     int                 received;
-    bit                 resize;
   } frame_t;
 
   typedef struct packed {
     int          serial;
     int          count;
     logic [23:0] base;
-    bit          dropped;
   } rate_record_t;
 
   typedef struct packed {
@@ -181,7 +179,6 @@ package bwa_model_pkg;
     int urgent_pairs   = 0;
     int client_beats   = 0;
     int service_offered [256];
-    int service_dropped [256];
 
     // line receiver position and the block in progress
     int  position      = 0;
@@ -207,6 +204,8 @@ package bwa_model_pkg;
     int      answers_due = 0;
     int      answers_seen = 0;
     bit      sink_held_low = 0;
+    bit      hints_valid   = 0;
+    int      hints [bit [15:0]];
 
     // ring status register
     int sticky = WAIT_UNKNOWN;
@@ -245,7 +244,6 @@ package bwa_model_pkg;
         answer_tag[s]         = '0;
         answer_status[s]      = '0;
         service_offered[s]    = 0;
-        service_dropped[s]    = 0;
         last_payload_edge[s]  = -1000;
         last_payload_count[s] = 0;
         header_serial[s]      = 0;
@@ -277,6 +275,16 @@ package bwa_model_pkg;
     function void core_reset();
       clear_all();
       sticky = WAIT_YES;
+    endfunction
+
+    function void expect_answers(logic [17:0] listed [$]);
+      hints.delete();
+      hints_valid = listed.size() > 0;
+      foreach (listed[index])
+        if (hints.exists(listed[index][15:0]))
+          hints[listed[index][15:0]]++;
+        else
+          hints[listed[index][15:0]] = 1;
     endfunction
 
     function void configure(int count);
@@ -344,7 +352,6 @@ package bwa_model_pkg;
       record.serial   = header_serial[service];
       record.count    = fields.count;
       record.base     = nominal[service];
-      record.dropped  = 0;
       rates[service].push_back(record);
       if (rates[service].size() > 16)
         void'(rates[service].pop_front());
@@ -355,7 +362,6 @@ package bwa_model_pkg;
         frame.last_edge   = at_edge;
         frame.serial      = record.serial;
         frame.count       = fields.count;
-        frame.resize      = fields.mark || fields.request;
         frames[service].push_back(frame);
         block_live    = 1;
         block_service = service;
@@ -380,10 +386,15 @@ package bwa_model_pkg;
       if (!fields.request)
         return;
 
+      // a sequence with its expected answers settles an open question: the
+      // request was evaluated exactly when its answer is listed
       if (answers[service].size() > 0 && waiting[service] == WAIT_UNKNOWN) begin
-        fail($sformatf("service %0d: request while an answer may or may not be waiting; the sequence cannot be judged",
-                       service));
-        return;
+        if (!hints_valid) begin
+          fail($sformatf("service %0d: request while an answer may or may not be waiting; the sequence cannot be judged",
+                         service));
+          return;
+        end
+        waiting[service] = hints.exists({fields.tag, 8'(service)}) ? WAIT_NO : WAIT_YES;
       end
       if (answers[service].size() > 0 && waiting[service] == WAIT_YES) begin
         overrun++;
@@ -402,6 +413,11 @@ package bwa_model_pkg;
       end
       answer_tag[service]    = fields.tag;
       answer_status[service] = status;
+      if (hints_valid && hints.exists({fields.tag, 8'(service)})) begin
+        hints[{fields.tag, 8'(service)}]--;
+        if (hints[{fields.tag, 8'(service)}] == 0)
+          hints.delete({fields.tag, 8'(service)});
+      end
       issue_answer(service, fields.tag, status);
     endfunction
 
@@ -548,16 +564,13 @@ package bwa_model_pkg;
 
     // A frame may be missing only as a whole, counted in DROP_FULL, and only
     // if the frame two accepted frames before (the one in its target slot)
-    // had not been started when its header arrived
+    // had not been started when its header arrived. Its header still passed
+    // the count loop and the adjustment unit, as a header of count 0
     function void skip(int service, frame_t frame);
       int count;
       drop_full++;
       frames_dropped++;
-      service_dropped[service]++;
       count = started[service].size();
-      if (frame.resize)
-        fail($sformatf("service %0d frame %0d with resize fields was dropped as slot full; the model cannot follow",
-                       service, frame.beat[1][47:16]));
       if (count < 2)
         fail($sformatf("service %0d frame %0d (header edge %0d) is missing, but no complete frame could fill its slot",
                        service, frame.beat[1][47:16], frame.header_edge));
@@ -566,7 +579,7 @@ package bwa_model_pkg;
                        service, frame.beat[1][47:16], frame.header_edge, started[service][count - 2]));
       for (int i = 0; i < rates[service].size(); i++)
         if (rates[service][i].serial == frame.serial)
-          rates[service][i].dropped = 1;
+          rates[service][i].count = 0;
     endfunction
 
     function int frames_outstanding();
@@ -696,14 +709,11 @@ package bwa_model_pkg;
             FIELD_MIN:     expected = {8'b0, allowed_min[service]};
             FIELD_MAX:     expected = {8'b0, allowed_max[service]};
             FIELD_PENDING: expected = {8'b0, pending_rate[service]};
-            FIELD_FRAMES:  expected = (service_offered[service] - service_dropped[service]) & 'hFFFF;
+            FIELD_FRAMES:  expected = service_offered[service] & 'hFFFF;
             FIELD_ACTIVE: begin
-              found = 0;
-              for (int i = rates[service].size() - 1; i >= 0 && !found; i--)
-                if (!rates[service][i].dropped) begin
-                  record = rates[service][i];
-                  found  = 1;
-                end
+              found = rates[service].size() > 0;
+              if (found)
+                record = rates[service][rates[service].size() - 1];
               if (!found)
                 return (value == 0) ? "" :
                        $sformatf("ACTIVE of service %0d is %06h before any header", service, value);

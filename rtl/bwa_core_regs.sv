@@ -78,7 +78,7 @@ module bwa_core_regs #(
 
   // counters
   logic [7:0]   counter_event;
-  logic [15:0]  counter [8];
+  logic [7:0][15:0] counter;
 
   // answer
   logic         unit_ack;
@@ -145,11 +145,13 @@ module bwa_core_regs #(
   assign to_sweep  = service_hit && (field == 3'd4 || field == 3'd5);
   assign remote    = to_count || to_adjust || to_sweep;
 
-  assign enable_write = access_valid && status_ok && access_write && service_hit && field == 3'd0;
+  // ENABLE and counter writes are never refused, which keeps the enable
+  // lookup off the 256 enable loads and the counter clears
+  assign enable_write = access_valid && init_done && access_write && service_hit && field == 3'd0;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      counter_clear[i] = access_valid && status_ok && access_write && counter_hit && field == i[2:0];
+      counter_clear[i] = access_valid && init_done && access_write && counter_hit && field == i[2:0];
     end
   end
 

@@ -124,7 +124,7 @@ module bwa_line_rx #(
   // --------------------------------------------------------------------------
 
   // block_write and block_slot describe the block in progress for the
-  // pairing below; the header fields hold until the next accepted header
+  // pairing below; the header fields hold until the next header that passes
   logic block_write;
   logic block_slot;
 

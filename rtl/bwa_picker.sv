@@ -460,29 +460,24 @@ module bwa_picker #(
   end
 
   // --------------------------------------------------------------------------
-  // Grant register (R0) and pointer
+  // Grant register (R0)
   // --------------------------------------------------------------------------
 
-  // grant_service doubles as the round-robin pointer, so it holds between
-  // grants; its reset value starts the first search at service 0. Critical
-  // requests are a subset of urgent ones, so any_urgent marks both.
+  // critical requests are a subset of urgent ones, so any_urgent marks both
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid   <= 1'b0;
-      grant_service <= 8'hff;
-      count_urgent  <= 1'b0;
+      grant_valid  <= 1'b0;
+      count_urgent <= 1'b0;
     end else begin
       grant_valid  <= any_request;
       count_urgent <= any_urgent;
-      if (any_request) begin
-        grant_service <= {encode(group_win), win_member};
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_bank <= win_bank;
-    grant_half <= win_half;
+    grant_service <= {encode(group_win), win_member};
+    grant_bank    <= win_bank;
+    grant_half    <= win_half;
   end
 
   // --------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cashmere_bwa #(
-  parameter int SERVICES = 256
+  parameter int SERVICES = 192
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -51,10 +51,10 @@ proc place_run {names edge start pitch} {
 set middle [expr {$die_width / 2}]
 place_run [ports core_clk] north $middle 0
 
-set line_west [ports line_valid line_start {line_data\[*}]
-set line_west [lrange $line_west 0 65]
-set line_east [lrange [ports line_valid line_start {line_data\[*}] 66 end]
-lappend line_east {*}[ports line_ready]
+# The line port splits around the clock pin, half a word each way.
+set line      [ports line_valid line_start {line_data\[*}]
+set line_west [lrange $line 0 65]
+set line_east [concat [lrange $line 66 end] [ports line_ready]]
 
 set pitch 1.44
 place_run [lreverse $line_west] north [expr {$middle - 2.88}] -$pitch
