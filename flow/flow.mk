@@ -31,8 +31,10 @@ place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_func TIMING_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_shift TIMING_MODE=shift
 
+# CI goes on to detailed placement, because the early sign-off run and the
+# floorplan check read the legal placement.
 ci-flow:
-	$(ORFS) $(FLOW_STAGE)/3_3_place_gp.odb
+	$(ORFS) $(FLOW_STAGE)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_MODE=shift
 

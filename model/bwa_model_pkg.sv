@@ -194,6 +194,7 @@ package bwa_model_pkg;
     int     next_beat  [256];
     longint started    [256][$];
     int     delivered_frames = 0;
+    int     held_frames      = 0;
     int     bank_reads  [BANKS];
     int     bank_writes [BANKS];
 
@@ -588,6 +589,14 @@ package bwa_model_pkg;
       for (int s = 0; s < 256; s++)
         total += frames[s].size();
       return total;
+    endfunction
+
+    // A service without credit keeps its last frame until another arrives
+    function void hold_last(int service);
+      if (frames[service].size() == 1 && next_beat[service] == 0) begin
+        void'(frames[service].pop_front());
+        held_frames++;
+      end
     endfunction
 
     // End of traffic: whatever was not delivered was dropped as slot full

@@ -59,31 +59,31 @@ module bwa_core_regs #(
   logic [23:0] access_wdata;
 
   // decode
-  logic [7:0]   service;
-  logic [2:0]   field;
-  logic         counter_hit;
-  logic         service_hit;
-  logic [255:0] enable_table;
-  logic         service_enabled;
-  logic         rate_field;
-  logic [1:0]   status;
-  logic         status_ok;
-  logic         to_count;
-  logic         to_adjust;
-  logic         to_sweep;
-  logic         remote;
-  logic         enable_write;
-  logic [7:0]   counter_clear;
-  logic [23:0]  local_data;
+  logic [7:0]       service;
+  logic [2:0]       field;
+  logic             counter_hit;
+  logic             service_hit;
+  logic [255:0]     enable_table;
+  logic             service_enabled;
+  logic             rate_field;
+  logic [1:0]       status;
+  logic             status_ok;
+  logic             to_count;
+  logic             to_adjust;
+  logic             to_sweep;
+  logic             remote;
+  logic             enable_write;
+  logic [7:0]       counter_clear;
+  logic [23:0]      local_data;
 
   // counters
-  logic [7:0]   counter_event;
+  logic [7:0]       counter_event;
   logic [7:0][15:0] counter;
 
   // answer
-  logic         unit_ack;
-  logic [23:0]  unit_rdata;
-  logic [23:0]  answer_data;
+  logic             unit_ack;
+  logic [23:0]      unit_rdata;
+  logic [23:0]      answer_data;
 
   // --------------------------------------------------------------------------
   // Request capture
@@ -116,8 +116,8 @@ module bwa_core_regs #(
   assign service_hit = access_addr[15:12] == 4'h1 && !access_addr[3] && {1'b0, service} < 9'(SERVICES);
 
   always_comb begin
-    enable_table                 = '0;
-    enable_table[SERVICES-1:0]   = service_enable;
+    enable_table               = '0;
+    enable_table[SERVICES-1:0] = service_enable;
   end
 
   assign service_enabled = enable_table[service];

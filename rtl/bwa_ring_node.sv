@@ -172,6 +172,7 @@ module bwa_ring_node #(
     end else begin
       req_valid <= 1'b0;
 
+      // a command taken in any other state is blanked and dropped
       case (state)
         NODE_IDLE: begin
           if (take) begin
@@ -196,6 +197,7 @@ module bwa_ring_node #(
             state <= NODE_SEND;
           end
         end
+        // NODE_SEND
         default: begin
           if (emit && send_position == 3'd7) begin
             state <= NODE_IDLE;

@@ -792,23 +792,70 @@ module cashmere_bwa_tb;
   task automatic test_bank_collide();
     int          count;
     int          list [$];
+    int          others [$];
+    int          order [$];
+    bit          programmed [256];
     logic [23:0] rate;
     int          service;
 
-    count = 20;
-    for (int index = 0; index < count; index++)
-      list.push_back((index * 7 + 1) % service_count);
+    count = 12;
+    foreach (programmed[index])
+      programmed[index] = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      list.push_back((index * 19 + 1) % service_count);
+      programmed[list[index]] = 1'b1;
+    end
     rate = rate_of(real'(service_count) * 6.0 / 12.0 / real'(count));
     foreach (list[index])
       program_service(list[index], rate / 4, rate * 4, rate);
 
     // random services and counts at line rate
-    for (int block = 0; block < 480; block++) begin
+    for (int block = 0; block < 360; block++) begin
       service = list[$urandom_range(count - 1, 0)];
       queue_block(service, $urandom_range(MAX_COUNT, 1));
     end
     wait_line_empty();
     drain();
+    check_counters();
+
+    // Every other service is only enabled, so its rate stays zero and its
+    // frames leave through the urgent class alone, the last one staying put
+    for (int index = 0; index < service_count; index++)
+      if (!programmed[index]) begin
+        others.push_back(index);
+        reg_write(service_address(index, FIELD_ENABLE), 32'h1);
+      end
+
+    // first frames with a request each, answered while rovh_ready is low
+    ready_mode = READY_LOW;
+    order = others;
+    order.shuffle();
+    foreach (order[index])
+      queue_block(order[index], $urandom_range(MAX_COUNT, 6), 1'b0, 1'b1, 8'(order[index]), 24'h0);
+    wait_line_empty();
+    cycles(40);
+    check_service(order[0]);
+    check_service(order[order.size() - 1]);
+    ready_mode = READY_HIGH;
+    wait_answers(8 * service_count);
+    expect_answers_done();
+
+    // second frames with the mark, third frames stay
+    order.shuffle();
+    foreach (order[index])
+      queue_block(order[index], $urandom_range(MAX_COUNT, 1), 1'b1);
+    order.shuffle();
+    foreach (order[index])
+      queue_block(order[index], $urandom_range(MAX_COUNT, 1));
+    wait_line_empty();
+    while (core_edge - client_last_edge < 2 * service_count)
+      @(posedge core_clk);
+    foreach (others[index])
+      model.hold_last(others[index]);
+    void'(model.settle());
+    info($sformatf("%0d frames held by services without credit", model.held_frames));
+    if (model.held_frames != others.size())
+      fail($sformatf("%0d of %0d services kept their last frame", model.held_frames, others.size()));
 
     for (int bank = 0; bank < BANKS; bank++) begin
       info($sformatf("bank %2d: %6d beats read, %6d words written",
@@ -816,10 +863,25 @@ module cashmere_bwa_tb;
       if (model.bank_reads[bank] == 0 || model.bank_writes[bank] == 0)
         fail($sformatf("bank %0d was not both read and written", bank));
     end
-    info($sformatf("%0d frames taken as slot full", model.drop_full));
+    expect_no_loss("bank_collide");
     check_counters();
-    for (int index = 0; index < count; index += 5)
+    check_service(others[others.size() / 2]);
+    for (int index = 0; index < count; index += 4)
       check_service(list[index]);
+
+    // a core reset disables every service again
+    core_reset_assert(0.66);
+    cycles(12);
+    core_reset_release(0.2);
+    wait_core_ready();
+    for (int index = 0; index < service_count; index++)
+      queue_block(index, 1);
+    wait_line_empty();
+    cycles(20);
+    repeat (4) @(posedge ring_clk);
+    if (model.drop_off != service_count)
+      fail("bench: not every service was offered after the reset");
+    check_counters();
   endtask
 
   // ==========================================================================
