@@ -135,6 +135,13 @@ unchanged. The controller keeps one command on the ring at a time and waits
 for its response. A command that reaches a node while that node still works
 on an earlier one is taken and discarded without a response.
 
+The response leaves only while the node's middle stage is between packets, so
+a packet already passing delays it, and the response then follows that packet
+directly. A packet whose start byte arrives while the response goes out is
+replaced by 0x00 bytes. A write response returns the write data, and a read
+that fails returns zero data. A local access answers about ten ``ring_clk``
+cycles after its first byte is sampled, and a core access about fifteen.
+
 .. table:: Response status
 
    ======  =============  ======================================================

@@ -26,7 +26,9 @@ signed-off corners SS (0.63 V, 100 C), TT and FF. The core clock runs at
 The parameter ``SERVICES`` sets the number of services, 256 planned and 192 to
 256 accepted. Memories keep their full size at any value. The per-service
 registers of the picker, the enable register and the sweep length follow
-``SERVICES``. The initialization sweep always writes all 256 rows.
+``SERVICES``. The initialization sweep always writes all 256 rows. The block
+is built with ``SERVICES`` at 192, the accepted value that comes nearest to
+the planned cell count (run record R1).
 
 2. Frame and buffer format
 ==========================
@@ -486,8 +488,11 @@ The first cycle after each reset is ordinary: a line beat in the first cycle
 with ``line_ready`` high is accepted, and a ring packet whose first byte
 arrives on the first edge after the ring reset ends is parsed.
 
-The synchronized core reset and the initialized flag are passed into the ring
-domain through ``bwa_sync``. Every crossing keeps its bound in both modes,
+A reset input must stay low for at least ten cycles of the slower clock that
+samples it, so that both domains see it and the sticky core-reset bit is set.
+A shorter core reset still makes the ring node answer not ready, because the
+initialization lasts far longer. The synchronized core reset and the
+initialized flag are passed into the ring domain through ``bwa_sync``. Every crossing keeps its bound in both modes,
 because ``test_clk`` reaches both domains in shift and the synchronizer
 flip-flops are not scanned.
 

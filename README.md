@@ -1,7 +1,8 @@
 # Cashmere-BWA
 
 Cashmere-BWA is the receive-side OSU bandwidth-adjustment engine of one 100G
-line port. It stores the payload of up to 256 services in ring buffers across
+line port. It stores the payload of up to 256 services (192 in this build) in ring
+buffers across
 twelve SRAM banks, regenerates each service's drain rate from the payload
 counts of its frames, and takes hitless resize requests from the frame
 headers, answering them on a reverse-overhead port. It is built in ASAP7 at
@@ -16,26 +17,40 @@ The design is **not signed off**. The RTL is complete and every bench run
 passes. The flow reaches detailed placement on the planned floorplan with scan
 flops and clock gates in. Placed timing at SS does not yet meet the period,
 and no clock tree, routing or GDS exists yet. The figures below come from
-commit `FIGURES_COMMIT` unless a row says otherwise.
+commit `b1a8501`, run as CI runs it from a clean clone, unless a row says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload` |
 | Bench runs | all pass | 12 of 12 | `make bench` |
-| Line and branch coverage | at least 90% | passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 19 of 30, 9 of 20 | `signoff --only mutants` (open) |
-| Cell count | about 52,000 placed | MEASURED_CELLS synthesized | flow synthesis (`SERVICES` = 256) |
-| Setup at SS, placed | within about 5% of 1.176 ns | PLACED_WNS | flow placement report |
+| Line and branch coverage | at least 90% | passes (tree of `43a914f`, `SERVICES` 256) | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 23 of 30 (open), control passes | `signoff --only mutants` |
+| Cell count | about 52,000 placed | 73,645 placed, 71,123 synthesized (`SERVICES` 192) | run R3, record R1 |
+| Setup at SS, placed | WNS no worse than about -59 ps | -91.4 ps, TNS -22.1 ns (open) | run R3 |
+| Utilization (cells and macros) | 50% at the start | 52.8% | run R3 |
+| SLVT cells, placed | at most 25% | 12.6% | run R3 |
 | Setup and hold, both modes, routed | met | not run | |
 | core_clk insertion delay | at most 350 ps | not run | |
 | Skew without scheduled offset | at most 80 ps | not run | |
 | Hold buffers | at most 10% of cell area | not run | |
-| SLVT cells | at most 25% | not run | |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC and LVS | clean | not run | |
 
 Open items are listed in `signoff/pending` and in the run records under
-`runs/`.
+`runs/`. Besides the rows above, these weaknesses are known:
+
+- The placed worst path runs from the line receiver's write request through a
+  buffer tree of about 300 ps into the picker's grant loop (record R3). The
+  planned fix is per-group copies of the write bank in the picker.
+- The mutants that survive sit in per-service picker state of services that
+  no bench run uses, in the clock multiplexer select, which only a scan test
+  reaches, and in the adjustment unit's answer search tree.
+- The hold cuts on the synchronizer and held-data paths in the `shift` mode
+  rest on the argument in their SDC comments, not on a proof or an assertion.
+- The early sign-off run passes on the placed database (lock, placement,
+  constrained, exceptions, sdc). No scan shift simulation, four-state
+  simulation or clock script has been written yet.
 
 ## Layout of the repository
 
@@ -68,4 +83,5 @@ It runs the sign-off command's lock, design, bench and mutants checks, the
 flow through global placement with its own checks of constraints, macros and
 supplies, the early sign-off run on the placed database, and the floorplan and
 scan check. Other targets are `make bench`, `make model`, `make synth`,
-`make place` and `make signoff`.
+`make place` and `make early`. There is no `make signoff` yet, because no
+routed database exists.
