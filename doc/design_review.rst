@@ -13,7 +13,8 @@ The implementation plan was reviewed before design work by reviewers who had
 no part in it and who had only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show. The
 plan was corrected where a fix is given. A second reading of the plan added
-the rows S1 to S3, and writing the specification added the rows D1 to D4.
+the rows S1 to S3, writing the specification added the rows D1 to D4, and
+the model check of the resize protocol added P1 and P2.
 Later work that changes the architecture adds rows here.
 
 2. Findings
@@ -80,11 +81,11 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    lower than at SS.                     lock the corner and the macro
                                                          powers.
    R14   serious,  The limits' cell count lets the size  Kept: synthesis settings move   cell count at each
-         no change check pass up to three times the      the count by about half. The    synthesis, in the run
+         kept      check pass up to three times the      the count by about half. The    synthesis, in the run
                    estimate.                             size is held by ``SERVICES``    table
                                                          and by the target table.
    R15   minor,    The 350 ps insertion target is not    Kept out: the command's clock   own clock script
-         no change in the limits.                        latency counts only the
+         kept      in the limits.                        latency counts only the
                                                          level's registers, not macro
                                                          clock pins.
    S1    serious   A full-rate service with an empty     The urgent class rises when     bench ``workload``
@@ -98,10 +99,10 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    raising ready was never answered.     answer waits only behind an
                                                          unaccepted one.
    S3    serious   An asynchronous assertion of          The core reset is synchronized  bench ``resets``
-                   ``core_rst_n`` changed                on assertion too; ``line_ready``
-                   ``line_ready`` between clock edges    falls from a clocked flop one
-                   at the synchronous demapper.          edge before the rest of the
-                                                         core is reset.
+                   ``core_rst_n`` changed                on assertion too. The ready
+                   ``line_ready`` between clock edges    output falls from a clocked
+                   at the synchronous demapper.          flop one edge before the rest
+                                                         of the core is reset.
    D1    serious   Two urgent services shared the        Critical class above urgent:    bench ``dominant`` and
                    reader in round robin while a new     a service whose incoming frame  ``workload``
                    frame was written into the slot one   is written into the slot that
@@ -118,4 +119,15 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    without a mask, so a ring write and   while the service is disabled,  and ``malformed``
                    a header's read-modify-write of one   when its headers are dropped;
                    row would overwrite each other.       other writes are refused.
+   P1    serious   A request or a mark in a header       A header dropped for a full     bench ``protocol``
+                   dropped for a full slot was lost.     slot loses only its payload     (``resize_drop_request``,
+                   The far end then waited for an        and passes the header           ``resize_drop_mark``);
+                   answer forever, or used a new rate    pipeline as a header of         resize protocol model
+                   that the block never took.            count 0.
+   P2    minor     A search read and a new answer        The staging register is         bench ``protocol``
+                   reached the staging register on one   reserved from a search read;    (``resize_staging_race``,
+                   edge, and one answer was lost; a      the waiting flag is set with    ``resize_flag_before_write``);
+                   waiting flag set before its memory    the write-back.                 resize protocol model
+                   write let the search send a stale
+                   tag.
    ====  ========  ====================================  ==============================  =========================

@@ -118,7 +118,8 @@ packet whatever their value.
    1       hop count              status
    2       address bits 15:8      address bits 15:8
    3       address bits 7:0       address bits 7:0
-   4 to 7  data, bits 31:24 first read data, or the write data returned
+   4 to 7  data, bits 31:24       read data, or the write data returned
+           first
    ======  =====================  ==============================================
 
 Kind 3 is reserved and forwarded unchanged, like a response.
