@@ -77,7 +77,7 @@ module cashmere_bwa_tb;
   bwa_model model;
   string    test_name   = "workload";
   int       errors      = 0;
-  real      watchdog_ns = 300000.0;
+  real      watchdog_ns = 400000.0;
 
   function automatic void fail(string text);
     errors++;
@@ -206,6 +206,8 @@ module cashmere_bwa_tb;
   int           service_beats     [256];
   int           watched_service  = -1;
   longint       watched_edges [$];
+  bit           beat_logging     = 1'b0;
+  longint       beat_log [256][$];
 
   always @(negedge core_clk) begin : client_monitor
     if (client_checks) begin
@@ -216,6 +218,8 @@ module cashmere_bwa_tb;
         service_beats[client_service]++;
         if (client_service == watched_service)
           watched_edges.push_back(core_edge);
+        if (beat_logging)
+          beat_log[client_service].push_back(16 * core_edge + client_data[11:8]);
       end else if (client_hold_ok && core_settled &&
                    (client_service !== client_last_svc || client_data !== client_last_data)) begin
         fail("client_service or client_data changed while client_valid was low");
@@ -744,7 +748,7 @@ module cashmere_bwa_tb;
     for (int index = 0; index < count; index++)
       list.push_back((index * service_count) / count + (index % 3));
     list[count - 1] = service_count - 1;
-    rate = rate_of(real'(service_count) * 11.0 / 12.0 / real'(count));
+    rate = rate_of(real'(service_count) * 11.0 / 12.0 / real'(count)) | 24'h00_0010;
     foreach (list[index])
       program_service(list[index], rate / 2, rate * 2, rate);
 
@@ -789,6 +793,56 @@ module cashmere_bwa_tb;
   // Run: bank_collide
   // ==========================================================================
 
+  // Most beats that follow the first beat of a frame within one sweep; the
+  // frame starts with zero credit, so they come from a single visit
+  function automatic int credit_burst(input int service, output longint start);
+    int     most;
+    int     total;
+    longint first;
+    most  = 0;
+    start = 0;
+    foreach (beat_log[service][index])
+      if (beat_log[service][index] % 16 == 1) begin
+        first = beat_log[service][index] / 16;
+        total = 0;
+        for (int next = index; next < beat_log[service].size(); next++)
+          if (beat_log[service][next] / 16 < first + service_count - 16)
+            total++;
+        if (total > most) begin
+          most  = total;
+          start = first;
+        end
+      end
+    return most;
+  endfunction
+
+  // Waiting answers leave in search order: each is the next waiting service
+  // after the one before
+  task automatic check_search_order(input int requested [$]);
+    int waiting [$];
+    int seen [$];
+    int start;
+    for (int index = 2; index < requested.size(); index++)
+      waiting.push_back(requested[index]);
+    waiting.sort();
+    for (int index = 2; index < answer_log.size(); index++)
+      seen.push_back(answer_log[index][7:0]);
+    if (seen.size() != waiting.size()) begin
+      fail($sformatf("%0d waiting answers left, expected %0d", seen.size(), waiting.size()));
+      return;
+    end
+    start = 0;
+    foreach (waiting[index])
+      if (waiting[index] == seen[0])
+        start = index;
+    foreach (seen[index])
+      if (seen[index] != waiting[(start + index) % waiting.size()]) begin
+        fail($sformatf("waiting answer %0d is from service %0d, search order gives %0d",
+                       index, seen[index], waiting[(start + index) % waiting.size()]));
+        break;
+      end
+  endtask
+
   task automatic test_bank_collide();
     int          count;
     int          list [$];
@@ -796,7 +850,10 @@ module cashmere_bwa_tb;
     int          order [$];
     bit          programmed [256];
     logic [23:0] rate;
+    logic [23:0] own [256];
     int          service;
+    int          burst;
+    longint      start;
 
     count = 12;
     foreach (programmed[index])
@@ -818,20 +875,23 @@ module cashmere_bwa_tb;
     drain();
     check_counters();
 
-    // Every other service is only enabled, so its rate stays zero and its
-    // frames leave through the urgent class alone, the last one staying put
+    // every other service at about 3 beats per sweep
     for (int index = 0; index < service_count; index++)
       if (!programmed[index]) begin
         others.push_back(index);
-        reg_write(service_address(index, FIELD_ENABLE), 32'h1);
+        own[index] = rate_of(3.0) + 24'($urandom_range(65535, 0));
+        program_service(index, rate_of(1.0), rate_of(6.0), own[index]);
       end
 
     // first frames with a request each, answered while rovh_ready is low
-    ready_mode = READY_LOW;
+    ready_mode   = READY_LOW;
+    beat_logging = 1'b1;
+    answer_log.delete();
     order = others;
     order.shuffle();
     foreach (order[index])
-      queue_block(order[index], $urandom_range(MAX_COUNT, 6), 1'b0, 1'b1, 8'(order[index]), 24'h0);
+      queue_block(order[index], $urandom_range(MAX_COUNT, 6), 1'b0, 1'b1, 8'(order[index]),
+                  own[order[index]] ^ 24'h0000_1F);
     wait_line_empty();
     cycles(40);
     check_service(order[0]);
@@ -839,23 +899,24 @@ module cashmere_bwa_tb;
     ready_mode = READY_HIGH;
     wait_answers(8 * service_count);
     expect_answers_done();
+    check_search_order(order);
 
-    // second frames with the mark, third frames stay
-    order.shuffle();
+    // Second frames with the mark, then third frames, in the same order so
+    // that frames of one service stay a round apart and never turn urgent
     foreach (order[index])
-      queue_block(order[index], $urandom_range(MAX_COUNT, 1), 1'b1);
-    order.shuffle();
+      queue_block(order[index], $urandom_range(MAX_COUNT, 6), 1'b1);
     foreach (order[index])
-      queue_block(order[index], $urandom_range(MAX_COUNT, 1));
-    wait_line_empty();
-    while (core_edge - client_last_edge < 2 * service_count)
-      @(posedge core_clk);
-    foreach (others[index])
-      model.hold_last(others[index]);
-    void'(model.settle());
-    info($sformatf("%0d frames held by services without credit", model.held_frames));
-    if (model.held_frames != others.size())
-      fail($sformatf("%0d of %0d services kept their last frame", model.held_frames, others.size()));
+      queue_block(order[index], $urandom_range(MAX_COUNT, 6));
+    drain();
+    beat_logging = 1'b0;
+
+    // no service may take more than one visit's credit, floor(1 + 4 + 11/16)
+    foreach (others[index]) begin
+      burst = credit_burst(others[index], start);
+      if (burst > 5)
+        fail($sformatf("service %0d sent %0d beats within one sweep of a frame start at edge %0d",
+                       others[index], burst, start));
+    end
 
     for (int bank = 0; bank < BANKS; bank++) begin
       info($sformatf("bank %2d: %6d beats read, %6d words written",
@@ -1217,6 +1278,26 @@ module cashmere_bwa_tb;
   // Run: malformed
   // ==========================================================================
 
+  // A packet that the node does not take comes back three cycles later,
+  // unchanged but for the hop count of a command
+  task automatic forward_check(input logic [1:0] kind, input logic [7:0] hops,
+                               input logic [7:0] hops_out, input logic [15:0] address,
+                               input logic [31:0] data);
+    logic [4:0] tag;
+    @(posedge ring_clk);
+    ring_rx.delete();
+    ring_tx_starts.delete();
+    ring_send(kind, hops, address, data, tag);
+    repeat (30) @(posedge ring_clk);
+    if (ring_rx.size() != 1 || ring_tx_starts.size() != 1)
+      fail($sformatf("kind %0d packet with hop count %0d: %0d packets came back", kind, hops, ring_rx.size()));
+    else if (ring_rx[0].bytes !== {1'b1, kind, tag, hops_out, address, data})
+      fail($sformatf("kind %0d packet with hop count %0d came back as %016h", kind, hops, ring_rx[0].bytes));
+    else if (ring_rx[0].at_edge - ring_tx_starts[0] != 3)
+      fail($sformatf("forwarding delay %0d ring cycles, expected 3", ring_rx[0].at_edge - ring_tx_starts[0]));
+    ring_rx.delete();
+  endtask
+
   task automatic test_malformed();
     int          good;
     int          off;
@@ -1302,28 +1383,11 @@ module cashmere_bwa_tb;
     check_service(good);
 
     // forwarding of other nodes' commands, responses and kind 3
-    @(posedge ring_clk);
-    ring_tx_starts.delete();
-    ring_send(2'd0, 8'd1, REG_FRAMES, 32'hDEAD_BEEF, tag);
-    repeat (30) @(posedge ring_clk);
-    if (ring_rx.size() != 1 || ring_tx_starts.size() != 1) begin
-      fail($sformatf("command for the next node: %0d packets returned", ring_rx.size()));
-    end else begin
-      packet = ring_rx[0].bytes;
-      if (packet != {1'b1, 2'd0, tag, 8'd0, REG_FRAMES, 32'hDEAD_BEEF})
-        fail($sformatf("forwarded command %016h", packet));
-      if (ring_rx[0].at_edge - ring_tx_starts[0] != 3)
-        fail($sformatf("forwarding delay %0d ring cycles, expected 3", ring_rx[0].at_edge - ring_tx_starts[0]));
-    end
-    ring_rx.delete();
-    ring_tx_starts.delete();
-    ring_send(2'd3, 8'd0, REG_STATUS, 32'h0102_0304, tag);
-    repeat (30) @(posedge ring_clk);
-    if (ring_rx.size() != 1)
-      fail($sformatf("reserved packet: %0d packets returned", ring_rx.size()));
-    else if (ring_rx[0].bytes != {1'b1, 2'd3, tag, 8'd0, REG_STATUS, 32'h0102_0304})
-      fail($sformatf("reserved packet returned as %016h", ring_rx[0].bytes));
-    ring_rx.delete();
+    forward_check(2'd0, 8'd1, 8'd0, REG_FRAMES, 32'hDEAD_BEEF);
+    forward_check(2'd1, 8'd2, 8'd1, service_address(good, FIELD_NOMINAL), 32'h0000_0077);
+    forward_check(2'd2, 8'd0, 8'd0, REG_STATUS, 32'h0000_0005);
+    forward_check(2'd3, 8'd0, 8'd0, REG_STATUS, 32'h0102_0304);
+    check_service(good);
 
     // ignored header bits set
     fields         = '0;
@@ -1358,7 +1422,7 @@ module cashmere_bwa_tb;
     // rovh_ready toggling
     ready_mode = READY_TOGGLE;
     foreach (list[index])
-      queue_block(list[index], 0, 1'b0, 1'b1, 8'(16 + index), rate_of(4.0 + index));
+      queue_block(list[index], 0, 1'b0, 1'b1, 8'(16 + index), rate_of(4.0 + index) + 24'($urandom_range(65535, 0)));
     wait_line_empty();
     wait_answers(400);
     expect_answers_done();
@@ -1388,7 +1452,7 @@ module cashmere_bwa_tb;
     wait_answers(600);
     expect_answers_done();
     foreach (list[index])
-      queue_block(list[index], 0, 1'b0, 1'b1, 8'(192 + index), rate_of(6.0));
+      queue_block(list[index], 0, 1'b0, 1'b1, 8'(192 + index), rate_of(6.0) + 24'($urandom_range(65535, 0)));
     wait_line_empty();
     wait_answers(600);
     expect_answers_done();

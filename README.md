@@ -25,7 +25,7 @@ otherwise.
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload` |
 | Bench runs | all pass | 12 of 12 | `make bench` |
 | Line and branch coverage | at least 90% | passes (tree of `43a914f`, `SERVICES` 256) | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 23 of 30 (open), control passes | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20, with the bench committed after `856514d` | `signoff --only mutants` |
 | Cell count | about 52,000 placed | 73,645 placed, 71,123 synthesized (`SERVICES` 192) | run R3, record R1 |
 | Setup at SS, placed | WNS no worse than about -59 ps | -91.4 ps, TNS -22.1 ns (open) | run R3 |
 | Utilization (cells and macros) | 50% at the start | 52.8% | run R3 |
@@ -37,15 +37,13 @@ otherwise.
 | Static IR drop per rail | at most 3% | not run | |
 | DRC and LVS | clean | not run | |
 
-Open items are listed in `signoff/pending` and in the run records under
-`runs/`. Besides the rows above, these weaknesses are known:
+Open items are listed in the run records under `runs/`. Besides the rows above, these weaknesses are known:
 
 - The placed worst path runs from the line receiver's write request through a
   buffer tree of about 300 ps into the picker's grant loop (record R3). The
   planned fix is per-group copies of the write bank in the picker.
-- The mutants that survive sit in per-service picker state of services that
-  no bench run uses, in the clock multiplexer select, which only a scan test
-  reaches, and in the adjustment unit's answer search tree.
+- Three of the thirty mutants drawn over all modules survive, among them the
+  clock multiplexer select, which only a scan test reaches.
 - The hold cuts on the synchronizer and held-data paths in the `shift` mode
   rest on the argument in their SDC comments, not on a proof or an assertion.
 - The early sign-off run passes on the placed database (lock, placement,
