@@ -33,11 +33,15 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    ahead, but a read granted on edge X   four edges after its odd beat   (reads and writes on every
                    reaches its bank at X+3. A read met   is captured, with its bank      bank, scoreboard on every
                    another service's write on one edge   registered three edges ahead    beat); bench assertion of
-                   and a stale beat left as drained.     (W1), where the picker reads    no read and write on one
-                                                         it.                             bank and edge
-   R2    serious   A third frame arrived while both      A block whose target slot       bench ``burst``
-                   slots held unread frames and          holds a complete frame that
-                   overwrote the slot under the reader.  the reader has not started is
+                   and a stale beat left as drained.     (W1), where the picker reads    every bank read and
+                                                         it.                             written; the assertion of
+                                                                                         no read and write on one
+                                                                                         bank and edge needs
+                                                                                         internal signals and is
+                                                                                         not written yet
+   R2    serious   A third frame arrived while both      A block whose target slot       bench ``burst`` (open: no
+                   slots held unread frames and          holds a complete frame that     port traffic fills a slot,
+                   overwrote the slot under the reader.  the reader has not started is   so the drop is not reached)
                                                          dropped and counted.
    R3    serious   A service with 18 of 20 frames lost   Urgent class granted ahead of   bench ``dominant``
                    round-robin turns to two bursting     the round robin whatever its
@@ -57,7 +61,8 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                                                          sticky core-reset bit.
    R7    serious   Headers with a service at or above    Dropped and counted at W1       bench ``malformed``;
                    ``SERVICES`` or a count of 12 to 15   before any state is touched;    four-state simulation
-                   reached memories with power-up        all 256 rows initialized.       after reset
+                   reached memories with power-up        all 256 rows initialized.       after reset (not written
+                   contents.                                                             yet)
                    contents.
    R8    minor     ``rovh_ready`` through its pin flop   ``rovh_ready`` drives the       bench ``rovh``
                    reached the logic one cycle late and  output register's load enable
