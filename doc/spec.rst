@@ -108,8 +108,10 @@ write.
    W4     E+4      bank captures the word
    =====  =======  ==============================================================
 
-The W1 write request register is the write-bank input of the picker. A header
-at W1 is also the start of the header pipeline (3.3).
+The W1 write request is also the write-bank input of the picker. The picker
+keeps one copy of its valid and bank in each of its 16 groups, and
+loads the copies on the same edge as the W1 register, so they always hold the
+same request. A header at W1 is also the start of the header pipeline (3.3).
 
 3.2 Read path
 -------------
@@ -527,10 +529,32 @@ macro needs 50 ps of hold on every input.
 7. Floorplan
 ============
 
-The outline is a 4:1 strip, long side east-west. The macro area is
-35,342 um2. With a standard-cell area of 7,500 um2 at 50% utilization,
-counting macros, the core is about 585 x 146 um. The outline is fixed from the
-synthesized area at RTL freeze.
+The outline is a 4:1 strip, long side east-west, fixed at RTL freeze from the
+frozen netlist. The table below derives it. The standard-cell area is that of
+the synthesized netlist with the scan flip-flops swapped in, as the flow
+floorplans it, and utilization counts the macros.
+
+.. table:: Outline at RTL freeze
+
+   ==============================  ===================
+   Item                            Value
+   ==============================  ===================
+   Macro area                      35,341.8 um2
+   Standard-cell area              8,686.3 um2
+   Utilization                     50%
+   Core area needed                88,056 um2
+   Core (550 rows of 0.27 um)      594.00 x 148.50 um
+   Core area                       88,209 um2
+   Margin, each side               2.16 um
+   Die                             598.32 x 152.82 um
+   Die area                        91,435 um2
+   ==============================  ===================
+
+The core height is rounded to whole rows and the width to whole sites, at
+four times the height. The margin is a multiple of both the row height and
+the M4 pitch, so macros flush with the core edge keep their pins on tracks.
+Before the freeze the core was 585.36 x 146.34 um, from a planned cell area
+of 7,500 um2.
 
 The twelve banks form one row flush with the south core edge. They stand in
 six mirrored pairs (MY, R0), each pair facing a pin channel of about 20 um
@@ -558,14 +582,23 @@ chip grid's pitch. The limit is 3% per rail.
 9. Clock tree and schedule
 ==========================
 
-``core_clk`` enters at the middle of the north edge. A placed trunk of LVT
-buffers runs east and west along the north band on M6 and M7, with one branch
-down each bank channel and taps for the north-band clusters. Insertion delay
-must stay within 350 ps, and skew within 80 ps among flip-flops without a
-scheduled offset. The clock schedule starts with one entry: every macro clock
-pin 70 ps early, taken from an earlier trunk tap, which covers the 50 ps macro
-input hold at FF and gives the access and bank-select path more time.
+``core_clk`` enters at the middle of the north edge, where its clock
+multiplexer stands. The registers are reached by a tree of LVT ``BUFx12f``
+buffers that the flow's tree builder places, with clock wires estimated as M5.
+The macro clock pins are taken off that tree and get a small placed tree of
+their own from the multiplexer output (root, one buffer for each half with a
+repeater, one for each quarter and one beside each macro), so that they can
+be scheduled early as a group. Insertion delay must stay within 350 ps, and
+skew within 80 ps among flip-flops without a scheduled offset. The clock
+schedule has one entry: every macro clock pin 70 ps early, which covers the
+50 ps macro input hold at FF and gives the access and bank-select path more
+time. The schedule and its reasons are in the clock schedule document.
 ``ring_clk`` and ``test_clk`` get ordinary trees.
+
+The plan placed a trunk of LVT buffers on M6 and M7 along the north band with
+a branch down each bank channel. The register tree is built by the tree
+builder instead, and its measured insertion and skew are recorded with the
+runs.
 
 10. Test
 ========

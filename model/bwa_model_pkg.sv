@@ -154,7 +154,6 @@ package bwa_model_pkg;
 
     int services = 256;
     int errors   = 0;
-    int quiet    = 0;
 
     // configuration and resize state per service
     bit          enabled       [256];
@@ -194,7 +193,6 @@ package bwa_model_pkg;
     int     next_beat  [256];
     longint started    [256][$];
     int     delivered_frames = 0;
-    int     held_frames      = 0;
     int     bank_reads  [BANKS];
     int     bank_writes [BANKS];
 
@@ -203,7 +201,6 @@ package bwa_model_pkg;
     int      waiting     [256];
     int      path_count  = 0;
     int      answers_due = 0;
-    int      answers_seen = 0;
     bit      sink_held_low = 0;
     bit      hints_valid   = 0;
     int      hints [bit [15:0]];
@@ -213,6 +210,10 @@ package bwa_model_pkg;
 
     function new();
       clear_all();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_reads[bank]  = 0;
+        bank_writes[bank] = 0;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -223,11 +224,6 @@ package bwa_model_pkg;
       errors++;
       if (errors <= 40)
         $display("%12.3f ns  MODEL ERROR  %s", $realtime, text);
-    endfunction
-
-    function void note(string text);
-      if (!quiet)
-        $display("%12.3f ns  model: %s", $realtime, text);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -271,8 +267,8 @@ package bwa_model_pkg;
       answers_due    = 0;
     endfunction
 
-    // Frames in flight and waiting answers are lost; the ring status bit
-    // records that the reset was seen
+    // Frames in flight and waiting answers are lost, and the ring status
+    // bit records the reset
     function void core_reset();
       clear_all();
       sticky = WAIT_YES;
@@ -422,9 +418,9 @@ package bwa_model_pkg;
       issue_answer(service, fields.tag, status);
     endfunction
 
-    // The output and staging registers hold two answers; further ones wait
-    // as flags. While rovh_ready is held low this is exact, otherwise a
-    // waiting answer may already have moved on
+    // The output and staging registers hold two answers and further ones
+    // wait as flags. This is exact only while rovh_ready is held low, because
+    // otherwise a waiting answer may already have moved on
     function void issue_answer(int service, logic [7:0] tag, logic [1:0] status);
       answer_t answer;
       answer.tag    = tag;
@@ -452,7 +448,6 @@ package bwa_model_pkg;
       int         candidates;
       int         only;
       service = data[7:0];
-      answers_seen++;
       if (data[63:18] != '0)
         fail($sformatf("answer %016h has nonzero bits 63:18", data));
       if (answers[service].size() == 0) begin
@@ -551,9 +546,9 @@ package bwa_model_pkg;
           return;
         end
         if (data !== frames[service][0].beat[next_beat[service]])
-          fail($sformatf("service %0d at edge %0d: expected frame %0d beat %0d, seen %s",
+          fail($sformatf("service %0d at edge %0d: expected frame %0d beat %0d, seen %s (%032h, expected %032h)",
                          service, at_edge, frames[service][0].beat[1][47:16], next_beat[service],
-                         describe_beat(data)));
+                         describe_beat(data), data, frames[service][0].beat[next_beat[service]]));
         next_beat[service]++;
       end
       if (next_beat[service] > frames[service][0].count) begin
@@ -591,14 +586,6 @@ package bwa_model_pkg;
       return total;
     endfunction
 
-    // A service without credit keeps its last frame until another arrives
-    function void hold_last(int service);
-      if (frames[service].size() == 1 && next_beat[service] == 0) begin
-        void'(frames[service].pop_front());
-        held_frames++;
-      end
-    endfunction
-
     // End of traffic: whatever was not delivered was dropped as slot full
     function int settle();
       int missing;
@@ -629,8 +616,7 @@ package bwa_model_pkg;
       return address >= 16'h1000 && address < 16'h2000;
     endfunction
 
-    // Expected ring status; core addresses answer not ready while the core
-    // is in reset or initializing
+    // expected ring status
     function logic [7:0] expect_status(bit write, logic [15:0] address, bit core_ready);
       int service;
       int field;
@@ -680,8 +666,8 @@ package bwa_model_pkg;
       endcase
     endfunction
 
-    // Checks a value read at a quiet moment; returns an empty string when it
-    // is one that the specification allows
+    // A value read at a quiet moment, checked against what the specification
+    // allows (empty string when allowed)
     function string check_read(logic [15:0] address, logic [31:0] value, bit core_ready);
       int          service;
       int          field;

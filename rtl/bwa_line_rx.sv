@@ -23,6 +23,8 @@ module bwa_line_rx #(
   output logic [7:0] complete_service,
   output logic complete_slot,
   output logic [3:0] complete_count,
+  output logic write_next_valid,
+  output logic [3:0] write_next_bank,
   output logic write_valid,
   output logic [3:0] write_bank,
   output logic [7:0] write_row,
@@ -180,14 +182,20 @@ module bwa_line_rx #(
   assign word       = position[3:1];
   assign write_word = odd_beat & block_write & (word <= header_count[3:1]);
 
+  // The picker registers its own copies of the write request from these.
+  assign write_next_valid = rst_n & write_word;
+  assign write_next_bank  = {1'b0, word} + (block_slot ? 4'd6 : 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid    <= 1'b0;
       complete_valid <= 1'b0;
     end else begin
-      write_valid    <= write_word;
       complete_valid <= write_word & (word == header_count[3:1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_valid <= write_next_valid;
   end
 
   // The even beat is held until its odd partner arrives. The odd half and
@@ -197,7 +205,7 @@ module bwa_line_rx #(
       write_data[127:0] <= pin_data;
     end
     write_data[255:128] <= pin_data;
-    write_bank          <= {1'b0, word} + (block_slot ? 4'd6 : 4'd0);
+    write_bank          <= write_next_bank;
   end
 
 endmodule

@@ -21,8 +21,8 @@ module bwa_picker #(
   input  logic [7:0] complete_service,
   input  logic complete_slot,
   input  logic [3:0] complete_count,
-  input  logic write_valid,
-  input  logic [3:0] write_bank,
+  input  logic write_next_valid,
+  input  logic [3:0] write_next_bank,
   input  logic credit_valid,
   input  logic [7:0] credit_service,
   input  logic [8:0] credit_add,
@@ -134,12 +134,31 @@ module bwa_picker #(
   end
 
   // --------------------------------------------------------------------------
+  // Write bank copies
+  // --------------------------------------------------------------------------
+
+  // Each group of 16 services registers its own copy of the write request
+  // for the next edge, so that the bank skip compares local registers and
+  // the line receiver drives 16 loads. The keep stops synthesis from merging
+  // the equal copies into one register.
+  for (genvar g = 0; g < 16; g++) begin : g_write
+    logic       valid;
+    logic [3:0] bank;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      valid <= write_next_valid;
+      bank  <= write_next_bank;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Service state and eligibility
   // --------------------------------------------------------------------------
 
   // rd_beat of the specification is kept as the bank and half of that beat
   // (beat b of slot s is bank 6s + b/2, half b mod 2), so the bank skip is a
-  // plain compare with write_bank.
+  // plain compare with the group's write bank copy.
   for (genvar s = 0; s < 256; s++) begin : g_service
     if (s < SERVICES) begin : g_state
       logic       accept_hit;
@@ -179,7 +198,7 @@ module bwa_picker #(
       // eligibility
       assign has_frame      = reading[s] | (rd_slot[s] ? full_slot1[s] : full_slot0[s]);
       assign other_full     = rd_slot[s] ? full_slot0[s] : full_slot1[s];
-      assign bank_busy      = write_valid & (rd_bank[s] == write_bank);
+      assign bank_busy      = g_write[s / 16].valid & (rd_bank[s] == g_write[s / 16].bank);
       assign credit_nonzero = (|credit_stored[s][8:1]) | (credit_stored[s][0] & ~credit_taken[s]);
 
       // the incoming frame was given the slot before wr_slot flipped

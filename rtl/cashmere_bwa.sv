@@ -99,6 +99,8 @@ module cashmere_bwa #(
   logic [7:0]          complete_service;
   logic                complete_slot;
   logic [3:0]          complete_count;
+  logic                write_next_valid;
+  logic [3:0]          write_next_bank;
   logic                write_valid;
   logic [3:0]          write_bank;
   logic [7:0]          write_row;
@@ -222,6 +224,8 @@ module cashmere_bwa #(
     .complete_service (complete_service),
     .complete_slot    (complete_slot),
     .complete_count   (complete_count),
+    .write_next_valid (write_next_valid),
+    .write_next_bank  (write_next_bank),
     .write_valid      (write_valid),
     .write_bank       (write_bank),
     .write_row        (write_row),
@@ -253,8 +257,8 @@ module cashmere_bwa #(
     .complete_service (complete_service),
     .complete_slot    (complete_slot),
     .complete_count   (complete_count),
-    .write_valid      (write_valid),
-    .write_bank       (write_bank),
+    .write_next_valid (write_next_valid),
+    .write_next_bank  (write_next_bank),
     .credit_valid     (credit_valid),
     .credit_service   (credit_service),
     .credit_add       (credit_add),

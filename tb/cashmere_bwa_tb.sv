@@ -793,8 +793,8 @@ module cashmere_bwa_tb;
   // Run: bank_collide
   // ==========================================================================
 
-  // Most beats that follow the first beat of a frame within one sweep; the
-  // frame starts with zero credit, so they come from a single visit
+  // Most beats within one sweep of a frame start. The frame starts with zero
+  // credit, so they come from a single visit.
   function automatic int credit_burst(input int service, output longint start);
     int     most;
     int     total;
