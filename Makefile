@@ -22,3 +22,4 @@ model:
 	$(MAKE) -C protocol
 
 -include flow/flow.mk
+include scripts/gate_checks.mk

@@ -35,9 +35,10 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export NUM_CORES               = 8
 
-# The flow reads the functional constraints with scan_en free, so that the
-# scan enable net is buffered and the shift paths are repaired too.
-export BWA_SCAN_EN_FREE        = 1
+# The flow reads the functional constraints in their flow form: scan_en free,
+# so that its net is buffered, and the crossings bounded by clock, so that the
+# bounds survive the scan flop swap.
+export BWA_IN_FLOW        = 1
 
 # ---------------------------------------------------------------- synthesis
 
@@ -61,11 +62,16 @@ export MACRO_ROWS_HALO_Y       = 1
 
 # ---------------------------------------------------------------- placement
 
-export PLACE_DENSITY           = 0.55
+# At 0.55 the logic packed into the middle of the north band and global
+# routing overflowed there; 0.40 spreads it over about half the free area.
+export PLACE_DENSITY           = 0.40
 export POST_GLOBAL_PLACE_TCL   = $(BWA_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL   = $(BWA_FLOW)/scripts/place_repair.tcl
 
 # ---------------------------------------------------------------- clock tree
 
+export PRE_CTS_TCL             = $(BWA_FLOW)/scripts/clock_tree.tcl
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(BWA_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 10

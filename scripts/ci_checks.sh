@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step function  signoff run signoff/cashmere_bwa.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function  signoff run signoff/cashmere_bwa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step flow      make ci-flow
 step early     make early
 step floorplan make check-floorplan

@@ -28,7 +28,7 @@ max_delay_ns = 10.0
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "each reset enters a three-flop synchronizer of its domain; ring_rst_n also reaches the core side of the crossing through a two-flop synchronizer"
+reason = "each reset enters a three-flop synchronizer of its own domain, and ring_rst_n also reaches the core side of the crossing through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -52,7 +52,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the scan_out gates are added after the floorplan and after global placement"
-
 
 # ---------------------------------------------------------------- structure
 

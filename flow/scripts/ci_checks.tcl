@@ -32,11 +32,11 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------- constraints
 
 # The constraints are judged as sign-off reads them, with scan_en held.
-unset -nocomplain ::env(BWA_SCAN_EN_FREE)
+unset -nocomplain ::env(BWA_IN_FLOW)
 utl::teeStringBegin
 read_sdc $sdc
 set messages [utl::teeStringEnd]
-set unmatched [regexp -all -inline -line {^\[WARNING STA-0(3[0-9][0-9]|4[0-9][0-9]|5[0-9][0-9])\].*$} $messages]
+set unmatched [regexp -all -inline -line {^\[WARNING STA-0[345][0-9][0-9]\].*$} $messages]
 verdict "sdc_objects $mode" [expr {[llength $unmatched] == 0}] \
   "[llength $unmatched] warnings while reading [file tail $sdc] [lrange $unmatched 0 2]"
 

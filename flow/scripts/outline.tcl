@@ -2,8 +2,9 @@
 # outline.tcl : die and core of the 4:1 strip
 # ============================================================================
 
-# Standard-cell area is the synthesized figure at RTL freeze.
-set cell_area    7500.0
+# Standard-cell area of the netlist at RTL freeze, synthesized and with the
+# scan flops swapped in (floorplan stage).
+set cell_area    8686.3
 set utilization  0.50
 set aspect       4.0
 

@@ -37,10 +37,12 @@ proc place_run {names edge start pitch} {
   set position $start
   foreach name $names {
     set snapped [expr {$offset + $track * round(($position - $offset) / $track)}]
+    # The location is the pin's centre, so it stands half a pin inside the
+    # edge to keep the whole shape within the die.
     switch $edge {
-      north { place_pin -pin_name $name -layer M5 -location [list $snapped $die_height] -pin_size {0.024 0.240} }
-      south { place_pin -pin_name $name -layer M5 -location [list $snapped 0] -pin_size {0.024 0.240} }
-      west  { place_pin -pin_name $name -layer M4 -location [list 0 $snapped] -pin_size {0.240 0.024} }
+      north { place_pin -pin_name $name -layer M5 -location [list $snapped [expr {$die_height - 0.120}]] -pin_size {0.024 0.240} }
+      south { place_pin -pin_name $name -layer M5 -location [list $snapped 0.120] -pin_size {0.024 0.240} }
+      west  { place_pin -pin_name $name -layer M4 -location [list 0.120 $snapped] -pin_size {0.240 0.024} }
     }
     set position [expr {$position + $pitch}]
   }

@@ -5,7 +5,7 @@
 # Run through the ORFS 'run' target. Both modes are read as sign-off reads
 # them, scan_en held, with derates, uncertainty and placement parasitics.
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
-unset -nocomplain ::env(BWA_SCAN_EN_FREE)
+unset -nocomplain ::env(BWA_IN_FLOW)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)

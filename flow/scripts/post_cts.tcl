@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 source $::env(BWA_FLOW)/sdc/cashmere_bwa_func.sdc
 estimate_parasitics -placement
 
-repair_timing_helper
+source $::env(BWA_FLOW)/scripts/clock_offset.tcl
+
+# Setup repair is bounded, because each step on the propagated tree takes
+# about twenty seconds at this size. What is left goes to the routed ECO.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
 check_placement -verbose

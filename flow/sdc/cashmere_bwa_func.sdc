@@ -24,7 +24,7 @@ if {$::clock_tree_built} {
 
 # The clock muxes pass core_clk and ring_clk, and the scan flops load D.
 set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::env(BWA_SCAN_EN_FREE)]} {
+if {![info exists ::env(BWA_IN_FLOW)]} {
   # Scan shift is off in this mode. The flow leaves scan_en free instead, so
   # that its net of several thousand loads is buffered like any other.
   set_case_analysis 0 [get_ports scan_en]
@@ -97,17 +97,21 @@ set_max_delay 1176 -ignore_clock_latency -to $core_syncs
 # The synchronizers take any hold violation as metastability.
 set_false_path -hold -to $core_syncs
 
-# Nets, not flop pins, mark the held request, so the bound survives the scan
-# flop swap after the floorplan.
-set request_held    [get_nets -of_objects [get_pins u_cdc_bridge.ring_held_*/QN]]
-set request_capture [get_nets -of_objects [get_pins {u_cdc_bridge.core_req_write*/D
-                                                     u_cdc_bridge.core_req_addr*/D
-                                                     u_cdc_bridge.core_req_wdata*/D}]]
-
-# The held request is stable while the synchronized request level is high.
-set_max_delay 1176 -ignore_clock_latency -through $request_held -through $request_capture
-# Held data has no hold hazard.
-set_false_path -hold -through $request_held -through $request_capture
+if {![info exists ::env(BWA_IN_FLOW)]} {
+  set request_held    [get_cells u_cdc_bridge.ring_held_*]
+  set request_capture [get_cells {u_cdc_bridge.core_req_write* u_cdc_bridge.core_req_addr* u_cdc_bridge.core_req_wdata*}]
+  # The held request is stable while the synchronized request level is high.
+  set_max_delay 1176 -ignore_clock_latency -from $request_held -to $request_capture
+  # Held data has no hold hazard.
+  set_false_path -hold -from $request_held -to $request_capture
+} else {
+  # The flow swaps the held and capture flops for scan flops after reading
+  # this file, which strips their pins from any exception. Here every path
+  # from ring_clk to core_clk is a crossing, so the clocks carry the bound.
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  # Same paths, no hold check.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+}
 
 # ---------------------------------------------------------------- crossings into the ring domain
 
@@ -121,11 +125,16 @@ set_max_delay 10000 -ignore_clock_latency -to $ring_syncs
 # The synchronizers take any hold violation as metastability.
 set_false_path -hold -to $ring_syncs
 
-set response_held    [get_nets -of_objects [get_pins u_cdc_bridge.core_held_*/QN]]
-set response_capture [get_nets -of_objects [get_pins {u_cdc_bridge.ring_rsp_status*/D
-                                                      u_cdc_bridge.ring_rsp_rdata*/D}]]
-
-# The held response is stable while the synchronized acknowledge is high.
-set_max_delay 10000 -ignore_clock_latency -through $response_held -through $response_capture
-# Held data has no hold hazard.
-set_false_path -hold -through $response_held -through $response_capture
+if {![info exists ::env(BWA_IN_FLOW)]} {
+  set response_held    [get_cells u_cdc_bridge.core_held_*]
+  set response_capture [get_cells {u_cdc_bridge.ring_rsp_status* u_cdc_bridge.ring_rsp_rdata*}]
+  # The held response is stable while the synchronized acknowledge is high.
+  set_max_delay 10000 -ignore_clock_latency -from $response_held -to $response_capture
+  # Held data has no hold hazard.
+  set_false_path -hold -from $response_held -to $response_capture
+} else {
+  # Every path from core_clk to ring_clk is a crossing, as above.
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  # Same paths, no hold check.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}

@@ -72,17 +72,13 @@ set_max_delay 1176 -ignore_clock_latency -to $core_syncs
 # The synchronizers take any hold violation as metastability.
 set_false_path -hold -to $core_syncs
 
-# Nets, not flop pins, mark the held request, so the bound survives the scan
-# flop swap after the floorplan.
-set request_held    [get_nets -of_objects [get_pins u_cdc_bridge.ring_held_*/QN]]
-set request_capture [get_nets -of_objects [get_pins {u_cdc_bridge.core_req_write*/D
-                                                     u_cdc_bridge.core_req_addr*/D
-                                                     u_cdc_bridge.core_req_wdata*/D}]]
+set request_held    [get_cells u_cdc_bridge.ring_held_*]
+set request_capture [get_cells {u_cdc_bridge.core_req_write* u_cdc_bridge.core_req_addr* u_cdc_bridge.core_req_wdata*}]
 
 # The held request is stable while the synchronized request level is high.
-set_max_delay 1176 -ignore_clock_latency -through $request_held -through $request_capture
+set_max_delay 1176 -ignore_clock_latency -from $request_held -to $request_capture
 # Held data has no hold hazard.
-set_false_path -hold -through $request_held -through $request_capture
+set_false_path -hold -from $request_held -to $request_capture
 
 # ---------------------------------------------------------------- crossings into the ring domain
 
@@ -96,11 +92,10 @@ set_max_delay 10000 -ignore_clock_latency -to $ring_syncs
 # The synchronizers take any hold violation as metastability.
 set_false_path -hold -to $ring_syncs
 
-set response_held    [get_nets -of_objects [get_pins u_cdc_bridge.core_held_*/QN]]
-set response_capture [get_nets -of_objects [get_pins {u_cdc_bridge.ring_rsp_status*/D
-                                                      u_cdc_bridge.ring_rsp_rdata*/D}]]
+set response_held    [get_cells u_cdc_bridge.core_held_*]
+set response_capture [get_cells {u_cdc_bridge.ring_rsp_status* u_cdc_bridge.ring_rsp_rdata*}]
 
 # The held response is stable while the synchronized acknowledge is high.
-set_max_delay 10000 -ignore_clock_latency -through $response_held -through $response_capture
+set_max_delay 10000 -ignore_clock_latency -from $response_held -to $response_capture
 # Held data has no hold hazard.
-set_false_path -hold -through $response_held -through $response_capture
+set_false_path -hold -from $response_held -to $response_capture
