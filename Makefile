@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 TOP     := cashmere_bwa
 CONFIG  := signoff/$(TOP).toml
 
-.PHONY: ci bench model
+.PHONY: ci bench model signoff
 
 # ---------------------------------------------------------------- continuous integration
 
@@ -21,5 +21,14 @@ bench:
 model:
 	$(MAKE) -C protocol
 
+# ---------------------------------------------------------------- sign-off
+
+# Rebuilds the layout and the hand-off views, then runs the sign-off command
+# and the project's own checks of the final layout.
+signoff:
+	$(MAKE) views
+	bash scripts/signoff_all.sh
+
 -include flow/flow.mk
 include scripts/gate_checks.mk
+include scripts/layout_checks.mk
