@@ -1,6 +1,6 @@
-==========================
+===========================
 Cashmere-BWA clock schedule
-==========================
+===========================
 
 1. Clock structure
 ==================

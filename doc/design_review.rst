@@ -14,8 +14,8 @@ no part in it and who had only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show. The
 plan was corrected where a fix is given. A second reading of the plan added
 the rows S1 to S3, writing the specification added the rows D1 to D4, and
-the model check of the resize protocol added P1 and P2.
-Later work that changes the architecture adds rows here.
+the model check of the resize protocol added P1 and P2, and the layout runs
+added L1 and L2. Later work that changes the architecture adds rows here.
 
 2. Findings
 ===========
@@ -135,4 +135,12 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    waiting flag set before its memory    the write-back.                 resize protocol model
                    write let the search send a stale
                    tag.
+   L1    serious   Placed at SS, the write request       The picker keeps one copy of    bench (all runs, with
+                   fanned out through about 300 ps of    the write valid and bank in     ``bank_collide``); runs R3
+                   buffers into every service's bank     each group of 16, loaded from   to R5
+                   skip in the grant loop (-91.4 ps).    the request one edge early.
+   L2    serious   The macros need 50 ps of hold on      Macro clocks taken off the      own clock check (open:
+                   every input at FF. On one tree with   register tree and given a       offsets of -16 to -49 ps
+                   the registers, each macro input       placed tree of their own,       achieved, record R6)
+                   needs several hold buffers.           scheduled 70 ps early.
    ====  ========  ====================================  ==============================  =========================

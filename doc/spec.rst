@@ -576,8 +576,22 @@ M1 to M7.
 The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the
 supply pins of the block on M9. M5 straps over each bank reach its M4 supply
 pins. Static IR drop is analyzed at SS with the workload's activity, 2.5 mW
-per bank and 1.0 mW per smaller macro, fed at points on the M9 pins at the
-chip grid's pitch. The limit is 3% per rail.
+per bank and 1.0 mW per smaller macro. The limit is 3% per rail.
+
+The block is fed at points on its M9 pins, not along whole straps. The chip's
+bump plan is not fixed yet, so the feed points assume one bump per rail on a
+grid of 43.2 x 50 um, which is the pitch of the M9 mesh (21.6 um, the two
+rails alternating) times two along the strip, and a third of the core height
+across it. The table gives the resulting points.
+
+.. table:: Supply feed points
+
+   ======  ====================================  ==================
+   Rail    x (um)                                y (um)
+   ======  ====================================  ==================
+   VDD     11.36 + 43.2 k, k = 0 to 13           25, 75, 125
+   VSS     29.16 + 43.2 k, k = 0 to 12           25, 75, 125
+   ======  ====================================  ==================
 
 9. Clock tree and schedule
 ==========================

@@ -35,6 +35,10 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export NUM_CORES               = 8
 
+# The stage reports time every path from the ports, which did not end within
+# seven minutes once the tree was built, so only the flow's own reports run.
+export SKIP_REPORT_METRICS     = 1
+
 # The flow reads the functional constraints in their flow form: scan_en free,
 # so that its net is buffered, and the crossings bounded by clock, so that the
 # bounds survive the scan flop swap.
@@ -75,6 +79,19 @@ export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(BWA_FLOW)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 10
+
+# ---------------------------------------------------------------- global route
+
+# Repair after global route covers the worst twentieth of the failing
+# endpoints. Each step takes ten seconds or more at this size, and the whole
+# list would take hours.
+export TNS_END_PERCENT         = 5
+
+# The read data of the banks overflows the tracks over the bank row (record
+# R7). Global routing stops after ten extra passes and keeps the overflow,
+# and detailed routing is bounded, so that the first full pass reaches a GDS.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # ---------------------------------------------------------------- final report
 

@@ -8,8 +8,11 @@ Cashmere-BWA runs
 
 Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner with ideal clocks, 5% derates, 10% on the macros and
-35 ps uncertainty. Hold, overflow and DRC are given once the stage that
-measures them has run.
+35 ps uncertainty, through detailed placement. Hold is the flow's worst hold
+slack after its hold repair (10 ps margin, both corners), with propagated
+clocks and placement parasitics. Overflow and DRC are given once the stage
+that measures them has run. Timing that rests on the macros' typical-only
+views is an estimate.
 
 .. table:: Runs
 
@@ -19,4 +22,8 @@ measures them has run.
    R1    tree of ``43a914f``          256       synthesis                                                        90,322           r1
    R2    tree after ``43a914f``       256       detailed place  -524.1     -855.6       --      --         --    90,322 synth     r2
    R3    clean clone of ``b1a8501``   192       detailed place  -91.4      -22.1        --      --         --    73,645 placed    r3
+   R4    tree before ``48b1a40``      192       detailed place  -203.1     -61.3        --      --         --    71,953 synth     r4
+   R5    tree of ``87623e4``          192       detailed place  +1.6       0            --      --         --    78,467 placed    r5
+   R6    tree of ``87623e4`` and      192       clock tree      --         --           +0.0    --         --    83,027 placed    r6
+         the clock hooks after it
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

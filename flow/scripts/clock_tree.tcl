@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 # Each clock mux stands just inside its clock pin, so the port drives a short
 # wire and the tree starts at the pin. FIRM keeps the tree builder from
 # moving it to the middle of its sinks.
+set roots {}
 foreach {port mux} {core_clk u_core_clk_mux.u_mux ring_clk u_ring_clk_mux.u_mux} {
   set bterm [$block findBTerm $port]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -23,7 +24,15 @@ foreach {port mux} {core_clk u_core_clk_mux.u_mux ring_clk u_ring_clk_mux.u_mux}
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+
   $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend roots $inst
+}
+
+# Legal sites next to the pins, then held there
+detailed_placement
+foreach inst $roots {
   $inst setPlacementStatus FIRM
 }
 

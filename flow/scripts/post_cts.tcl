@@ -11,9 +11,9 @@ estimate_parasitics -placement
 
 source $::env(BWA_FLOW)/scripts/clock_offset.tcl
 
-# Setup repair is bounded, because each step on the propagated tree takes
-# about twenty seconds at this size. What is left goes to the routed ECO.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 100 -verbose
+# Only hold is repaired here. Setup repair on the propagated tree took 30 s a
+# step and left the worst slack at -80 ps from -47 ps after 100 steps, so
+# setup waits for the repair after global routing.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement

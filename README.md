@@ -1,67 +1,91 @@
 # Cashmere-BWA
 
 Cashmere-BWA is the receive-side OSU bandwidth-adjustment engine of one 100G
-line port. It stores the payload of up to 256 services (192 in this build) in ring
-buffers across
-twelve SRAM banks, regenerates each service's drain rate from the payload
-counts of its frames, and takes hitless resize requests from the frame
-headers, answering them on a reverse-overhead port. It is built in ASAP7 at
-850 MHz as one flat block, `cashmere_bwa`, with 17 SRAM macros, two
+line port. It stores the payload of up to 256 services (192 in this build) in
+ring buffers across twelve SRAM banks, regenerates each service's drain rate
+from the payload counts of its frames, and takes hitless resize requests from
+the frame headers, answering them on a reverse-overhead port. It is built in
+ASAP7 at 850 MHz as one flat block, `cashmere_bwa`, with 17 SRAM macros, two
 asynchronous functional clocks and full scan.
 
 ![Placed layout](runs/placed_layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and every bench run
-passes. The flow reaches detailed placement on the planned floorplan with scan
-flops and clock gates in. Placed timing at SS does not yet meet the period,
-and no clock tree, routing or GDS exists yet. The figures below come from
-commit `b1a8501`, run as CI runs it from a clean clone, unless a row says
-otherwise.
+The design is **not signed off**. The RTL is frozen at commit `48b1a40`
+(section "RTL freeze" below). The flow runs through placement, where setup at
+SS meets the period with ideal clocks, and through the clock tree, where hold
+is repaired. Global routing overflows over the bank row, so no routed
+database, GDS or full sign-off run exists yet. Figures come from the run named
+in each row, on the tree of the commit given in the run table (`runs/runs.rst`).
+Timing that rests on the macros' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload` |
-| Bench runs | all pass | 12 of 12 | `make bench` |
-| Line and branch coverage | at least 90% | passes (tree of `43a914f`, `SERVICES` 256) | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20, with the bench committed after `856514d` | `signoff --only mutants` |
-| Cell count | about 52,000 placed | 73,645 placed, 71,123 synthesized (`SERVICES` 192) | run R3, record R1 |
-| Setup at SS, placed | WNS no worse than about -59 ps | -91.4 ps, TNS -22.1 ns (open) | run R3 |
-| Utilization (cells and macros) | 50% at the start | 52.8% | run R3 |
-| SLVT cells, placed | at most 25% | 12.6% | run R3 |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench`, clean clone of `87623e4` |
+| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches | `signoff --only coverage`, clean clone of `87623e4` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, clean clone of `87623e4` |
+| Cell count | about 52,000 placed | 78,467 placed (R5), 83,027 after the tree with 3,392 hold buffers (R6) | runs R5, R6 |
+| Setup at SS, placed, ideal clocks | WNS no worse than about -59 ps | +1.6 ps, TNS 0 | run R5 |
+| Hold after the tree (flow, both corners) | met | met with 10 ps margin | run R6 |
+| core_clk insertion delay | at most 350 ps | 485 ps at SS, 332 ps at FF (open) | own clock check, run R6 |
+| Skew without scheduled offset | at most 80 ps | 96 ps at SS, 98 ps at FF (open) | own clock check, run R6 |
+| Scheduled macro offset -70 ps | within 20 ps | -16 to -49 ps by the flow, +29 to +38 ps by the check (open) | run R6 |
+| Hold buffers | at most 10% of cell area | 2.34% | own cell-share check, run R6 |
+| SLVT cells | at most 25% | 10.0% | own cell-share check, run R6 |
+| Utilization (cells and macros) | 50% at the start | 52.0% after the tree | own cell-share check, run R6 |
+| Global routing | no overflow | overflow over the bank row (open) | run R7 |
 | Setup and hold, both modes, routed | met | not run | |
-| core_clk insertion delay | at most 350 ps | not run | |
-| Skew without scheduled offset | at most 80 ps | not run | |
-| Hold buffers | at most 10% of cell area | not run | |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC and LVS | clean | not run | |
 
-Open items are listed in the run records under `runs/`. Besides the rows above, these weaknesses are known:
+The own checks' misses stand in `signoff/pending`. Other known weaknesses:
 
-- The placed worst path runs from the line receiver's write request through a
-  buffer tree of about 300 ps into the picker's grant loop (record R3). The
-  planned fix is per-group copies of the write bank in the picker.
-- Three of the thirty mutants drawn over all modules survive, among them the
-  clock multiplexer select, which only a scan test reaches.
+- Global routing overflows over the bank row, where each bank's 256-bit read
+  data runs to the half and bank select, which the placer puts near the
+  middle of the strip (record R7).
+- The register clock tree comes from the flow's tree builder. The planned
+  trunk on M6 and M7 with a branch down each channel is not built, and the
+  macro clock tree is not early enough for the schedule (record R6).
+- In the flow, `scan_en` is left free, so scan-in paths are timed at
+  `core_clk`; most of the 3,392 hold buffers sit on them.
+- Three of the thirty mutants drawn over all modules and two of the twenty
+  control mutants survive: the critical-class term of the picker, a clock
+  gate's clock inverted, the clock multiplexer select (which only a scan
+  test reaches), the picker's any-request condition and one slot-full term.
+- The slot-full drop and its header pass are not reached by traffic at the
+  ports, and the assertion of no read and write on one bank and edge needs
+  internal signals and is not written (review rows R1, R2).
 - The hold cuts on the synchronizer and held-data paths in the `shift` mode
-  rest on the argument in their SDC comments, not on a proof or an assertion.
-- The early sign-off run passes on the placed database (lock, placement,
-  constrained, exceptions, sdc). No scan shift simulation, four-state
-  simulation or clock script has been written yet.
+  rest on the argument in their SDC comments (scan flops take SI in shift),
+  not on a proof or an assertion.
+- In `shift`, with `scan_en` held, OpenSTA passes no rising edge through the
+  clock gates, so the flow leaves the 668 flops behind them untimed in that
+  mode; the sign-off command times them.
+
+## RTL freeze
+
+The RTL is frozen at commit `48b1a40`. Later RTL changes need a reason from
+a report, a review or a failing test. The outline that 50% utilization gives
+for the frozen netlist, as a 4:1 strip, is derived in the specification
+(section 7): core 594.00 x 148.50 um (88,209 um2), die 598.32 x 152.82 um
+(91,435 um2), from 35,341.8 um2 of macros and 8,686.3 um2 of standard cells
+with the scan flops swapped in. The flow uses that outline from run R5.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level bench, behavioral macro models |
+| `tb/` | self-checking top-level bench, behavioral macro models, gate-level benches |
 | `model/` | reference model used by the bench |
 | `protocol/` | Murphi models of the resize protocol |
-| `flow/` | constraints by mode, ORFS settings and hook scripts |
+| `flow/` | constraints by mode, ORFS settings, hook scripts, clock schedule |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, review, integration notes |
+| `doc/` | specification, interface, review, clock schedule, integration notes |
 | `runs/` | run table, run records, layout picture |
+| `scripts/` | CI steps, floorplan check, own sign-off checks |
 | `tests/cases/` | directed test inputs written for this project |
 
 ## Tools
@@ -77,9 +101,16 @@ Yosys, OpenROAD, Verilator and Icarus Verilog. `make model` also needs
 make ci
 ```
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
-flow through global placement with its own checks of constraints, macros and
-supplies, the early sign-off run on the placed database, and the floorplan and
-scan check. Other targets are `make bench`, `make model`, `make synth`,
-`make place` and `make early`. There is no `make signoff` yet, because no
-routed database exists.
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks, the flow through detailed placement with its own checks of
+constraints, macros and supplies, the early sign-off run on the placed
+database, and the floorplan and scan check.
+
+`make signoff` rebuilds the layout to GDS and the hand-off views (GDS, LEF,
+Liberty per corner, netlist, SPEF, SDC and clock schedule in
+`build/handoff/`), then runs `signoff run` with `--record` and the own checks:
+scan shift simulation through every chain, four-state simulation after each
+reset, the clock check and the cell-share check. It takes hours and runs
+outside CI. Other targets are `make bench`, `make model`, `make place`,
+`make cts`, `make route`, `make early`, `make scan-shift`, `make four-state`,
+`make clock-check` and `make cell-shares`.
