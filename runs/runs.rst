@@ -24,6 +24,6 @@ views is an estimate.
    R3    clean clone of ``b1a8501``   192       detailed place  -91.4      -22.1        --      --         --    73,645 placed    r3
    R4    tree before ``48b1a40``      192       detailed place  -203.1     -61.3        --      --         --    71,953 synth     r4
    R5    tree of ``87623e4``          192       detailed place  +1.6       0            --      --         --    78,467 placed    r5
-   R6    tree of ``87623e4`` and      192       clock tree      --         --           +0.0    --         --    83,027 placed    r6
-         the clock hooks after it
+   R6    tree of ``aabe64a``          192       clock tree      --         --           +0.0    --         --    83,027 placed    r6
+   R7    tree of ``aabe64a``          192       global route    --         --           --      28,032     --    83,027 placed    r7
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======
