@@ -66,6 +66,29 @@ the worst twentieth of the failing endpoints. The first full run of this
 stage also stopped at its last check, because the two multiplexers held
 FIRM were not on the site grid. They are now legalized before they are held.
 
+The own checks were run on this database and on its netlist (written
+without the physical-only cells):
+
+.. code-block:: text
+
+   make clock-check (placement parasitics, platform clock wire estimate)
+   core_clk insertion         SS 404.4 early  485.2 late   FF 282.2  332.3   limit 350  FAIL at SS
+   core_clk skew, no offset   SS  78.2        96.1         FF  80.7   98.1   limit 80   FAIL
+   core_clk macro_clocks      furthest pin +33.8 / +28.9 ps at SS, +36.6 / +38.1 at FF,
+                              against -90..-50                              FAIL
+   make cell-shares
+   hold buffers, area         3392, 247.3 um2     2.34%    limit 10%   PASS
+   SLVT cells, count          8304               10.00%    limit 25%   PASS
+   utilization with macros                       52.04%                report
+   make scan-shift
+   scan-shift PASS: 8 chains, 9410 flops, 1833 test_clk cycles, 5254 bits compared, 0 mismatches
+   make four-state
+   four-state PASS: 3 resets, 967 core edges and 144 ring edges without an unknown control output
+
+The clock check estimates the placed clock wires with the platform's value
+and the flow with M5, which is why the check finds the macros later than the
+flow's own offset step does. Routed and extracted figures will settle it.
+
 Open: register-tree insertion (about 400 ps mean at SS, against 350 ps) and
 skew (about 130 ps, against 80 ps), and the macro offsets. The plan's own
 trunk of LVT buffers on M6 and M7 is not built.
