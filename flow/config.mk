@@ -90,6 +90,7 @@ export TNS_END_PERCENT         = 5
 # The read data of the banks overflows the tracks over the bank row (record
 # R7). Global routing stops after ten extra passes and keeps the overflow,
 # and detailed routing is bounded, so that the first full pass reaches a GDS.
+export PRE_GLOBAL_ROUTE_TCL    = $(BWA_FLOW)/scripts/route_setup.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
 

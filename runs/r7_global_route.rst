@@ -37,7 +37,29 @@ the placement does not do that yet.
 For the first full pass, global routing keeps its overflow after ten extra
 passes (``-allow_congestion``) and detailed routing stops after ten passes,
 so that the flow reaches a GDS and the sign-off command can list every miss.
-Both settings are in ``flow/config.mk`` with this reason.
+Both settings are in ``flow/config.mk`` with this reason. The first such run
+spent another round of ten passes for each clock net whose non-default rule
+it dropped, so ``flow/scripts/route_setup.tcl`` takes those rules off the
+27 clock nets before global routing. That run ended as follows:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1503084        492490           32.77%             3 /  0 / 570
+   M3             1931248        703735           36.44%             0 /  3 / 187
+   M4             1491029        568442           38.12%             4 /  1 / 5155
+   M5             1804853        546232           30.26%             0 /  5 / 196
+   M6             1489780        661790           44.42%             4 /  1 / 8495
+   M7             1592832        174509           10.96%             0 /  2 / 134
+   Total          9812826       3147198           32.07%            11 / 12 / 14737
+   [INFO GRT-0018] Total wirelength: 2048008 um
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO GRT-0303] Global routing runtime = 00:12:53
+
+The block uses a third of its routing resources, and the overflow of 14,737
+sits on the horizontal layers M4 and M6 over the bank row. Detailed routing
+of this database was started and had not finished when the run ended, so no
+routed database, GDS or sign-off run came of it.
 
 Next: regions that keep each pair's half select and its part of the bank
 select in its channel, or a register after the half select at each bank, and

@@ -25,5 +25,6 @@ views is an estimate.
    R4    tree before ``48b1a40``      192       detailed place  -203.1     -61.3        --      --         --    71,953 synth     r4
    R5    tree of ``87623e4``          192       detailed place  +1.6       0            --      --         --    78,467 placed    r5
    R6    tree of ``aabe64a``          192       clock tree      --         --           +0.0    --         --    83,027 placed    r6
-   R7    tree of ``aabe64a``          192       global route    --         --           --      28,032     --    83,027 placed    r7
+   R7    tree of ``aabe64a`` and      192       global route    --         --           --      14,737     --    83,027 placed    r7
+         ``route_setup.tcl``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

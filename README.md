@@ -37,7 +37,7 @@ Timing that rests on the macros' typical-only views is an estimate.
 | Utilization (cells and macros) | 50% at the start | 52.0% after the tree | own cell-share check, run R6 |
 | Scan shift simulation, every chain | passes | 8 chains, 9,410 flops, 0 mismatches | `make scan-shift`, netlist of run R6 |
 | Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, netlist of run R6 |
-| Global routing | no overflow | overflow over the bank row (open) | run R7 |
+| Global routing | no overflow | 14,737 over the bank row, M4 and M6 (open) | run R7 |
 | Setup and hold, both modes, routed | met | not run | |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC and LVS | clean | not run | |
