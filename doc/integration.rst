@@ -18,8 +18,10 @@ interface document, section 1.
 =================
 
 The views below are built by ``make views`` from the routed database of the
-block. The timing model is written once per corner, each in a session of its
-own, so that the fast view never carries slow delays.
+block into ``build/handoff``. The timing model is written once per corner,
+each in a session of its own, so that the fast view never carries slow
+delays. No routed database exists yet, so none of these views has been built
+or checked.
 
 .. table:: Hand-off views
 
@@ -29,14 +31,18 @@ own, so that the fast view never carries slow delays.
    GDS                          the routed block, with fill
    LEF                          abstract with pins on their edges and the
                                 supply pins on M9
-   Liberty                      timing model at SS, TT and FF
+   Liberty                      timing model at SS and FF (no TT view yet)
    Verilog netlist              the final netlist, scan inserted
-   SPEF                         extracted parasitics per corner
+   SPEF                         extracted parasitics (ASAP7 has one rule set)
    SDC                          the constraints of the ``func`` and ``shift``
                                 modes
    clock schedule               the intended clock offsets (clock schedule
                                 document)
    ===========================  ===============================================
+
+The timing models are written from the ``func`` constraints, which set a
+driving cell on every input, so the clock port's driving cell is counted into
+every arc of the model. The top level must not add it again.
 
 3. Clocks
 =========
