@@ -23,9 +23,9 @@ Timing that rests on the macros' typical-only views is an estimate.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload` |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench`, clean clone of `87623e4` |
-| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches | `signoff --only coverage`, clean clone of `87623e4` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, clean clone of `87623e4` |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench`, clean clone of `a486bae` |
+| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches | `signoff --only coverage`, clean clone of `a486bae` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, clean clone of `a486bae` |
 | Cell count | about 52,000 placed | 78,467 placed (R5), 83,027 after the tree with 3,392 hold buffers (R6) | runs R5, R6 |
 | Setup at SS, placed, ideal clocks | WNS no worse than about -59 ps | +1.6 ps, TNS 0 | run R5 |
 | Hold after the tree (flow, both corners) | met | met with 10 ps margin | run R6 |
