@@ -62,8 +62,9 @@ final:
 HANDOFF := build/handoff
 
 views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_fast CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_lef.tcl RUN_LOG_NAME_STEM=abstract_lef
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_STAGE)/6_final.gds $(FLOW_STAGE)/6_final.v $(FLOW_STAGE)/6_final.spef $(HANDOFF)/
 	cp $(FLOW_STAGE)/$(TOP).lef $(FLOW_STAGE)/$(TOP)_slow.lib $(FLOW_STAGE)/$(TOP)_fast.lib $(HANDOFF)/

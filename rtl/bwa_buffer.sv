@@ -252,11 +252,31 @@ module bwa_buffer (
 
   // Only the bank read on the last edge has a select bit set, so the output
   // of a bank that was only written is never passed on.
-  always_comb begin
-    read_data = 128'd0;
-    for (int b = 0; b < 12; b++) begin
-      read_data = read_data | ({128{select_low[b]}} & bank_data[b][127:0]) | ({128{select_high[b]}} & bank_data[b][255:128]);
-    end
+  //
+  // The select is built in the shape of the bank row (record R7): each pair
+  // of banks reduces its two 256-bit words to one 128-bit word in its own pin
+  // channel, and the pair words are joined in two chains that run from the
+  // ends of the row toward the centre gap, so that one 128-bit word crosses
+  // each bank. The keep attribute makes each pair word and each chain link a
+  // boundary of logic optimization, so that synthesis cannot merge the terms
+  // of banks that stand far apart into one gate.
+  for (genvar p = 0; p < 6; p++) begin : g_pair
+    (* keep *) logic [127:0] data;
+    assign data = ({128{select_low[2*p]}}    & bank_data[2*p][127:0])
+                | ({128{select_high[2*p]}}   & bank_data[2*p][255:128])
+                | ({128{select_low[2*p+1]}}  & bank_data[2*p+1][127:0])
+                | ({128{select_high[2*p+1]}} & bank_data[2*p+1][255:128]);
   end
+
+  (* keep *) logic [127:0] west_chain;
+  (* keep *) logic [127:0] west_data;
+  (* keep *) logic [127:0] east_chain;
+  (* keep *) logic [127:0] east_data;
+
+  assign west_chain = g_pair[0].data | g_pair[1].data;
+  assign west_data  = west_chain | g_pair[2].data;
+  assign east_chain = g_pair[5].data | g_pair[4].data;
+  assign east_data  = east_chain | g_pair[3].data;
+  assign read_data  = west_data | east_data;
 
 endmodule

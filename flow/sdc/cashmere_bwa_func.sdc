@@ -32,7 +32,12 @@ if {![info exists ::env(BWA_IN_FLOW)]} {
 
 # ---------------------------------------------------------------- drive, load and derates
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell: the
+# timing model would count it into every arc from the clock port, and the
+# integrating level applies its own drivers (flow.mk, views).
+if {![info exists ::env(BWA_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
