@@ -32,13 +32,13 @@ the bench run or sign-off run that covers it. Bench runs are named by their
    R1    serious   The write bank was known two edges    Each word is written exactly    bench ``bank_collide``
                    ahead, but a read granted on edge X   four edges after its odd beat   (reads and writes on every
                    reaches its bank at X+3. A read met   is captured, with its bank      bank, scoreboard on every
-                   another service's write on one edge   registered three edges ahead    beat); bench assertion of
-                   and a stale beat left as drained.     (W1), where the picker reads    every bank read and
-                                                         it.                             written; the assertion of
-                                                                                         no read and write on one
-                                                                                         bank and edge needs
-                                                                                         internal signals and is
-                                                                                         not written yet
+                   another service's write on one edge   registered three edges ahead    beat); assertion
+                   and a stale beat left as drained.     (W1), where the picker reads    ``one_access_per_bank`` in
+                                                         it.                             the buffer (no read and
+                                                                                         write on one bank and
+                                                                                         edge), which fired in five
+                                                                                         runs with the picker's
+                                                                                         bank-busy term tied low
    R2    serious   A third frame arrived while both      A block whose target slot       bench ``burst`` (open: no
                    slots held unread frames and          holds a complete frame that     port traffic fills a slot,
                    overwrote the slot under the reader.  the reader has not started is   so the drop is not reached)

@@ -130,8 +130,8 @@ edges later.
                    advanced at the same edge
    R1     X+2      row address, bank one-hot and half registered for the banks
    R2     X+3      bank clocked with the read (write has priority at the bank)
-   R3     X+4      half select at the bank, bank select across the strip,
-                   client register loaded
+   R3     X+4      half and pair select at each pair, select chains across
+                   the strip, client register loaded
    R4              ``client_valid``, ``client_service`` and ``client_data``
                    show the beat from edge X+4
    =====  =======  ==============================================================
@@ -262,8 +262,14 @@ the header's W1 edge, registered two edges later.
 ---------------------------
 
 The buffer holds the twelve bank wrappers, the per-bank address and enable
-multiplexers (write wins), the half select at each bank and the bank select.
-Read data of a bank that was not read in that cycle is never selected.
+multiplexers (write wins) and the read select. Each pair of banks reduces its
+two 256-bit read words to one 128-bit word (half and pair select) in its pin
+channel. The six pair words are joined by two OR chains that run from the ends
+of the bank row to the centre gap, where the last OR feeds the client
+register, so that one 128-bit word crosses each bank. Each pair word and each
+chain link is kept as a net through synthesis, which therefore never merges
+terms of distant banks into one gate. Read data of a bank that was not read in
+that cycle is never selected.
 
 4.4 Sweep (``bwa_sweep``)
 -------------------------
@@ -559,9 +565,9 @@ of 7,500 um2.
 The twelve banks form one row flush with the south core edge. They stand in
 six mirrored pairs (MY, R0), each pair facing a pin channel of about 20 um
 that holds the pair's address, enable and write-data buffers and its half
-select. The backs of adjacent pairs abut. A gap of about 40 um between the
-third and fourth pair, under the clock entry, holds the bank select and the
-client port registers, and the client pins sit on the south edge across that
+and pair select. The backs of adjacent pairs abut. A gap of about 40 um between
+the third and fourth pair, under the clock entry, holds the ends of the select
+chains and the client port registers, and the client pins sit on the south edge across that
 gap. The north band, about 62 um high, holds the logic: the line port and
 write assembly at the middle of the north edge, the picker below them, the
 count loop with its register files to the west, the sweep with its register

@@ -112,6 +112,12 @@ module bwa_buffer (
   logic [7:0]   bank_address [12];
   logic [255:0] bank_data [12];
 
+  // A read and a write on one bank and edge would lose the read address.
+  one_access_per_bank: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (write3_select & read1_select) == 12'd0
+  );
+
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       bank_enable[b]  = write3_select[b] | read1_select[b];
