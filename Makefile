@@ -32,3 +32,4 @@ signoff:
 -include flow/flow.mk
 include scripts/gate_checks.mk
 include scripts/layout_checks.mk
+include scripts/shift_cuts.mk

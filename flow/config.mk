@@ -87,12 +87,11 @@ export HOLD_SLACK_MARGIN       = 10
 # list would take hours.
 export TNS_END_PERCENT         = 5
 
-# The read data of the banks overflows the tracks over the bank row (record
-# R7). Global routing stops after ten extra passes and keeps the overflow,
-# and detailed routing is bounded, so that the first full pass reaches a GDS.
+# Global routing stops with an error if overflow is left, so that detailed
+# routing starts only from a clean route. The clock nets lose their
+# non-default rules first (route_setup.tcl, record R7).
 export PRE_GLOBAL_ROUTE_TCL    = $(BWA_FLOW)/scripts/route_setup.tcl
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ---------------------------------------------------------------- final report
 

@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth place ci-flow early check-floorplan cts route final views
+.PHONY: synth place ci-flow early check-floorplan cts grt route final views
 
 synth:
 	$(ORFS) synth
@@ -48,6 +48,10 @@ check-floorplan:
 
 cts:
 	$(ORFS) cts
+
+# Global routing alone, to judge congestion and timing before detailed routing
+grt:
+	$(ORFS) $(FLOW_STAGE)/5_1_grt.odb
 
 route:
 	$(ORFS) route

@@ -28,6 +28,7 @@ step scan_shift  make scan-shift
 step four_state  make four-state
 step clock_check make clock-check
 step cell_shares make cell-shares
+step shift_cuts  make shift-cuts
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
