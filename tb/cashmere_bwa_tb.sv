@@ -209,8 +209,10 @@ module cashmere_bwa_tb;
   bit           beat_logging     = 1'b0;
   longint       beat_log [256][$];
 
+  bit core_frozen = 1'b0;
+
   always @(negedge core_clk) begin : client_monitor
-    if (client_checks) begin
+    if (client_checks && !core_frozen) begin
       if (client_valid === 1'b1) begin
         model.client_beat(client_service, client_data, core_edge);
         client_last_edge                  = core_edge;
@@ -225,9 +227,11 @@ module cashmere_bwa_tb;
         fail("client_service or client_data changed while client_valid was low");
       end
     end
-    client_hold_ok   = core_settled;
-    client_last_svc  = client_service;
-    client_last_data = client_data;
+    if (!core_frozen) begin
+      client_hold_ok   = core_settled;
+      client_last_svc  = client_service;
+      client_last_data = client_data;
+    end
   end
 
   // ==========================================================================
@@ -271,8 +275,10 @@ module cashmere_bwa_tb;
   endtask
 
   always @(negedge core_clk) begin : port_driver
-    drive_line();
-    drive_rovh();
+    if (!core_frozen) begin
+      drive_line();
+      drive_rovh();
+    end
   end
 
   // ==========================================================================
@@ -361,6 +367,16 @@ module cashmere_bwa_tb;
   always @(line_ready)
     if (port_checks && ($realtime != core_rise || core_clk !== 1'b1))
       fail("line_ready changed away from a rising core_clk edge");
+
+  // every core output leaves a flip-flop clocked by core_clk
+  always @(client_valid or client_service or client_data)
+    if (port_checks && core_settled && ($realtime != core_rise || core_clk !== 1'b1))
+      fail($sformatf("client port changed away from a rising core_clk edge (valid %0b, service %0d)",
+                     client_valid, client_service));
+
+  always @(rovh_valid or rovh_data)
+    if (port_checks && core_settled && ($realtime != core_rise || core_clk !== 1'b1))
+      fail("rovh_valid or rovh_data changed away from a rising core_clk edge");
 
   always @(negedge core_clk)
     if (port_checks && core_settled) begin
@@ -686,6 +702,46 @@ module cashmere_bwa_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // Both functional clocks low, so the clock multiplexers switch without
+  // a pulse
+  task automatic clocks_low();
+    do begin
+      @(negedge ring_clk);
+      @(negedge core_clk);
+      #(core_period_ns / 8.0);
+    end while (ring_clk !== 1'b0);
+  endtask
+
+  // With test_mode high both domains take test_clk, which stays low here,
+  // so no output may move until test_mode falls again
+  task automatic freeze_check(input int core_cycles);
+    logic [210:0] held;
+    logic [210:0] now;
+    clocks_low();
+    test_mode   = 1'b1;
+    core_frozen = 1'b1;
+    held = {line_ready, client_valid, client_service, client_data, rovh_valid, rovh_data, ring_out};
+    for (int cycle = 0; cycle < core_cycles; cycle++) begin
+      @(negedge core_clk);
+      now = {line_ready, client_valid, client_service, client_data, rovh_valid, rovh_data, ring_out};
+      if (now !== held) begin
+        fail($sformatf("outputs moved %0d core_clk cycles into test mode with test_clk low (client_valid %0b, client_service %0d)",
+                       cycle + 1, client_valid, client_service));
+        break;
+      end
+    end
+    clocks_low();
+    test_mode   = 1'b0;
+    core_frozen = 1'b0;
+
+    // the stop is not a quiet line, so drain() starts counting afresh
+    client_last_edge = core_edge;
+  endtask
+
+  // ==========================================================================
   // Sweep position
   // ==========================================================================
 
@@ -930,6 +986,15 @@ module cashmere_bwa_tb;
     for (int index = 0; index < count; index += 4)
       check_service(list[index]);
 
+    // every service at line rate for five blocks, so that a completion in
+    // either slot meets the grant of the last beat of the frame before it
+    for (int index = 0; index < service_count; index++)
+      for (int block = 0; block < 5; block++)
+        queue_block(index, MAX_COUNT);
+    drain();
+    expect_no_loss("bank_collide at line rate");
+    check_counters();
+
     // a core reset disables every service again
     core_reset_assert(0.66);
     cycles(12);
@@ -955,6 +1020,10 @@ module cashmere_bwa_tb;
     logic [23:0] rate;
     longint      visit;
     int          delivered;
+    int          starved;
+    int          partner;
+    int          service;
+    logic [31:0] dropped;
 
     // single slow service at line rate, zero credit, just after its visit
     single = 40;
@@ -998,6 +1067,122 @@ module cashmere_bwa_tb;
     check_service(single);
     check_service(list[0]);
     check_service(list[2]);
+
+    // Frames faster than the drain: a service with rate 0 never has credit,
+    // so its frames are read only as urgent, from the next accepted header
+    // on. The model expects no slot-full drop, which the DROP_FULL read
+    // checks.
+    starved = 150;
+    partner = 151;
+    program_service(starved, 24'h0, 24'h0, 24'h0);
+    program_service(partner, 24'h0, 24'h0, 24'h0);
+    for (int block = 0; block < 12; block++)
+      queue_block(starved, MAX_COUNT);
+    for (int block = 0; block < 12; block++) begin
+      queue_block(starved, (block % 3 == 2) ? 1 : MAX_COUNT);
+      queue_block(partner, MAX_COUNT);
+    end
+    for (int block = 0; block < 12; block++)
+      queue_block((block % 4 == 3) ? partner : starved, MAX_COUNT);
+    wait_line_empty();
+    cycles(64);
+    reg_read(REG_DROP_FULL, dropped);
+    info($sformatf("DROP_FULL reads %0d after frames faster than the drain", dropped));
+
+    // the last frame of each waits for credit, which a new rate gives
+    for (int index = 0; index < 2; index++) begin
+      service = index ? partner : starved;
+      reg_write(service_address(service, FIELD_ENABLE), 32'h0);
+      program_service(service, rate_of(8.0), rate_of(16.0), rate_of(11.0));
+      queue_block(service, 0);
+    end
+    drain();
+    expect_no_loss("burst without credit");
+    check_counters();
+    check_service(starved);
+    check_service(partner);
+  endtask
+
+  // ==========================================================================
+  // Round robin
+  // ==========================================================================
+
+  // Two services with a complete frame each are credited by consecutive
+  // sweep visits while the line is idle, so both stay in the credit class
+  // and no bank is skipped. From the first cycle in which both are
+  // eligible, their beats must alternate.
+  task automatic round_robin_pair(input int first, input int second);
+    longint visit;
+    int     owners [$];
+    longint edges [$];
+    int     next_first;
+    int     next_second;
+    int     left [2];
+    bit     seen [2];
+    int     run;
+    int     other;
+    longint written;
+    visit = next_visit(first, core_edge + 96);
+    align_header(visit - 48);
+    beat_log[first].delete();
+    beat_log[second].delete();
+    beat_logging = 1'b1;
+    queue_block(first, MAX_COUNT);
+    queue_block(second, MAX_COUNT);
+    wait_line_empty();
+    written = line_last_edge;
+    for (int cycle = 0; cycle < 4 * service_count &&
+         (beat_log[first].size() < MAX_COUNT || beat_log[second].size() < MAX_COUNT); cycle++)
+      @(posedge core_clk);
+    beat_logging = 1'b0;
+    if (beat_log[first].size() < MAX_COUNT || beat_log[second].size() < MAX_COUNT) begin
+      fail($sformatf("round robin: services %0d and %0d sent %0d and %0d of %0d beats",
+                     first, second, beat_log[first].size(), beat_log[second].size(), MAX_COUNT));
+      return;
+    end
+
+    // beats of both in client order
+    next_first  = 0;
+    next_second = 0;
+    while (next_first < MAX_COUNT || next_second < MAX_COUNT)
+      if (next_second == MAX_COUNT ||
+          (next_first < MAX_COUNT && beat_log[first][next_first] < beat_log[second][next_second])) begin
+        owners.push_back(0);
+        edges.push_back(beat_log[first][next_first] / 16);
+        next_first++;
+      end else begin
+        owners.push_back(1);
+        edges.push_back(beat_log[second][next_second] / 16);
+        next_second++;
+      end
+
+    // Both frames must be complete before either is read. A read that
+    // started earlier means the sweep visit was missed.
+    if (edges[0] < written + 16) begin
+      fail($sformatf("bench: service %0d left at edge %0d, before both frames were written (edge %0d), so round robin was not checked",
+                     owners[0] ? second : first, edges[0], written));
+      return;
+    end
+
+    // The visit of the second service comes one cycle after that of the
+    // first, so the first may lead by two beats and no more
+    left[0] = MAX_COUNT;
+    left[1] = MAX_COUNT;
+    seen[0] = 1'b0;
+    seen[1] = 1'b0;
+    run     = 0;
+    foreach (owners[index]) begin
+      other = 1 - owners[index];
+      run   = (index > 0 && owners[index] == owners[index - 1]) ? run + 1 : 1;
+      if (left[other] > 0 && run > (seen[other] ? 1 : 2)) begin
+        fail($sformatf("round robin: service %0d sent %0d beats in a row up to edge %0d while service %0d had %0d beats waiting",
+                       owners[index] ? second : first, run, edges[index],
+                       other ? second : first, left[other]));
+        break;
+      end
+      seen[owners[index]] = 1'b1;
+      left[owners[index]]--;
+    end
   endtask
 
   // ==========================================================================
@@ -1051,6 +1236,17 @@ module cashmere_bwa_tb;
     check_service(main);
     check_service(first);
     check_service(second);
+
+    // round robin inside every group of 16 services
+    probe_sweep(3);
+    for (int group = 0; group < service_count / 16; group++) begin
+      program_service(16 * group + 12, rate_of(96.0), rate_of(96.0), rate_of(96.0));
+      program_service(16 * group + 13, rate_of(96.0), rate_of(96.0), rate_of(96.0));
+      round_robin_pair(16 * group + 12, 16 * group + 13);
+    end
+    drain();
+    expect_no_loss("dominant round robin");
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1267,6 +1463,10 @@ module cashmere_bwa_tb;
       queue_block(5, MAX_COUNT);
       queue_block(6, block + 1);
     end
+    wait_line_empty();
+
+    // core stopped by test_mode for two sweeps, then the frames go on
+    freeze_check(2 * service_count + 16);
     drain();
     expect_no_loss("ring_core_reset");
     check_counters();
