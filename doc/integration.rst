@@ -40,9 +40,12 @@ or checked.
                                 document)
    ===========================  ===============================================
 
-The timing models are written from the ``func`` constraints, which set a
-driving cell on every input, so the clock port's driving cell is counted into
-every arc of the model. The top level must not add it again.
+The timing models are written from the ``func`` constraints in their
+sign-off form (``scan_en`` held at 0) with the routed parasitics and the
+propagated tree, and without the input driving cell, so that no arc from the
+clock port carries a driver. The top level applies its own drivers. The
+models hold the block's own insertion delay, with the source latency set to
+zero.
 
 3. Clocks
 =========

@@ -87,11 +87,21 @@ export HOLD_SLACK_MARGIN       = 10
 # list would take hours.
 export TNS_END_PERCENT         = 5
 
+# The repair after global routing took the worst setup slack from -247 to
+# -65 ps in 70 steps of about 40 s each, on 3,406 failing endpoints that the
+# clock tree's skew causes (record R8). It is skipped. Hold is repaired by the
+# ECO stage on the routed database, and the setup misses stay listed.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Global routing stops with an error if overflow is left, so that detailed
 # routing starts only from a clean route. The clock nets lose their
 # non-default rules first (route_setup.tcl, record R7).
 export PRE_GLOBAL_ROUTE_TCL    = $(BWA_FLOW)/scripts/route_setup.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# ---------------------------------------------------------------- ECO on the routed block
+
+export ECO_HOLD_MARGIN         = 5
 
 # ---------------------------------------------------------------- final report
 

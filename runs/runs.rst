@@ -27,4 +27,6 @@ views is an estimate.
    R6    tree of ``aabe64a``          192       clock tree      --         --           +0.0    --         --    83,027 placed    r6
    R7    tree of ``aabe64a`` and      192       global route    --         --           --      14,737     --    83,027 placed    r7
          ``route_setup.tcl``
+   R8    tree of ``a8b9248`` and      192       global route    +0.2       0            +0.0    0          --    81,323 placed    r8
+         ``12552cd``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -44,32 +44,38 @@ Timing that rests on the macros' typical-only views is an estimate.
 
 The own checks' misses stand in `signoff/pending`. Other known weaknesses:
 
-- Global routing overflows over the bank row, where each bank's 256-bit read
-  data runs to the half and bank select, which the placer puts near the
-  middle of the strip (record R7).
 - The register clock tree comes from the flow's tree builder. The planned
-  trunk on M6 and M7 with a branch down each channel is not built, and the
-  macro clock tree is not early enough for the schedule (record R6).
+  trunk on M6 and M7 with a branch down each channel is not built, and no
+  setting of the tree builder tried brought the skew within 80 ps
+  (record R8). The macro clock tree is not early enough for the schedule.
 - In the flow, `scan_en` is left free, so scan-in paths are timed at
-  `core_clk`; most of the 3,392 hold buffers sit on them.
-- Three of the thirty mutants drawn over all modules and two of the twenty
-  control mutants survive: the critical-class term of the picker, a clock
-  gate's clock inverted, the clock multiplexer select (which only a scan
-  test reaches), the picker's any-request condition and one slot-full term.
+  `core_clk`; most of the hold buffers sit on them.
+- One of the thirty mutants drawn over all modules survives: the
+  critical-class term of the picker. No port sequence that separates it was
+  found, and the mutant check did not decide it either.
 - The slot-full drop and its header pass are not reached by traffic at the
-  ports, and the assertion of no read and write on one bank and edge needs
-  internal signals and is not written (review rows R1, R2).
-- The hold cuts on the synchronizer and held-data paths in the `shift` mode
-  rest on the argument in their SDC comments (scan flops take SI in shift),
-  not on a proof or an assertion.
+  ports (review row R2). The burst run holds two services at rate 0 and reads
+  DROP_FULL as 0, because the urgent class drains a frame before a slot can
+  fill.
 - In `shift`, with `scan_en` held, OpenSTA passes no rising edge through the
   clock gates, so the flow leaves the 668 flops behind them untimed in that
   mode; the sign-off command times them.
+- The hold cuts of the `shift` mode are proved by `make shift-cuts` on the
+  netlist (scan flops load SI, and nothing captured at a cut synchronizer
+  stage reaches a scan pin, clock pin or port). Cell functions are read from
+  the TT Liberty files only.
 
 ## RTL freeze
 
 The RTL is frozen at commit `48b1a40`. Later RTL changes need a reason from
-a report, a review or a failing test. The outline that 50% utilization gives
+a report, a review or a failing test. Two have been made since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `8178de2` | read select built per bank pair, with two OR chains toward the centre gap, each link a kept net | global-route overflow of 14,737 over the bank row (record R7) |
+| `a8b9248` | assertion of no read and write on one bank and edge, in the buffer | review row R1 |
+
+Neither changes the function, and the outline below still holds. The outline that 50% utilization gives
 for the frozen netlist, as a 4:1 strip, is derived in the specification
 (section 7): core 594.00 x 148.50 um (88,209 um2), die 598.32 x 152.82 um
 (91,435 um2), from 35,341.8 um2 of macros and 8,686.3 um2 of standard cells
@@ -112,7 +118,11 @@ database, and the floorplan and scan check.
 Liberty per corner, netlist, SPEF, SDC and clock schedule in
 `build/handoff/`), then runs `signoff run` with `--record` and the own checks:
 scan shift simulation through every chain, four-state simulation after each
-reset, the clock check and the cell-share check. It takes hours and runs
-outside CI. Other targets are `make bench`, `make model`, `make place`,
-`make cts`, `make route`, `make early`, `make scan-shift`, `make four-state`,
-`make clock-check` and `make cell-shares`.
+reset, the clock check, the cell-share check and the proof of the shift-mode
+hold cuts. It takes hours and runs outside CI. Other targets are
+`make bench`, `make model`, `make place`, `make cts`, `make grt`,
+`make route`, `make final`, `make eco`, `make views`, `make early`,
+`make scan-shift`, `make four-state`, `make clock-check`, `make cell-shares`
+and `make shift-cuts`. The own checks take `NETLIST=...` or `ODB=...` to
+judge another database. `make eco` repairs hold on the routed block in a
+results folder of its own, which `signoff run ... -D variant=eco` reads.
