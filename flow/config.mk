@@ -89,8 +89,8 @@ export TNS_END_PERCENT         = 5
 
 # The repair after global routing took the worst setup slack from -247 to
 # -65 ps in 70 steps of about 40 s each, on 3,406 failing endpoints that the
-# clock tree's skew causes (record R8). It is skipped. Hold is repaired by the
-# ECO stage on the routed database, and the setup misses stay listed.
+# clock tree's skew causes (record R8). It is skipped, and the setup misses
+# stay listed until the clock tree is rebuilt.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Global routing stops with an error if overflow is left, so that detailed
@@ -98,10 +98,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # non-default rules first (route_setup.tcl, record R7).
 export PRE_GLOBAL_ROUTE_TCL    = $(BWA_FLOW)/scripts/route_setup.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-
-# ---------------------------------------------------------------- ECO on the routed block
-
-export ECO_HOLD_MARGIN         = 5
 
 # ---------------------------------------------------------------- final report
 

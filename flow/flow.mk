@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth place ci-flow early check-floorplan cts grt route eco final views
+.PHONY: synth place ci-flow early check-floorplan cts grt route final views
 
 synth:
 	$(ORFS) synth
@@ -55,29 +55,6 @@ grt:
 
 route:
 	$(ORFS) route
-
-# Hold repair on the routed block, as a stage of its own in the eco results
-# folder, which then gets its own fill, final report and GDS. The sign-off
-# command reads it with -D variant=eco.
-ECO_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco
-ORFS_ECO  := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) \
-  RESULTS_DIR=$(ECO_STAGE) \
-  LOG_DIR=$(FLOW_WORK)/logs/asap7/$(TOP)/eco \
-  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/$(TOP)/eco \
-  OBJECTS_DIR=$(FLOW_WORK)/objects/asap7/$(TOP)/base \
-  NUM_CORES=8 \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
-
-eco:
-	mkdir -p $(ECO_STAGE)
-	cp $(FLOW_STAGE)/5_route.odb $(ECO_STAGE)/5_route_pre_eco.odb
-	cp $(FLOW_STAGE)/1_2_yosys.v $(ECO_STAGE)/1_2_yosys.v
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ECO) do-finish
-	$(ORFS_ECO) do-gds
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(ECO_STAGE)/6_final.def $(FLOW_WORK)/6_final_eco.png
 
 # Fill, the final report and the GDS
 final:

@@ -65,8 +65,8 @@ the global-routed database reads core_clk insertion 526 ps late at SS and
 offset. Setup at SS with global-route parasitics is -247.3 ps on 3,406
 endpoints. The flow's repair after global routing took it to -65 ps in 70
 steps of about 40 s each and was then stopped. That repair is now skipped
-(``SKIP_INCREMENTAL_REPAIR``), and the remaining setup and hold misses go to
-the ECO stage on the routed database.
+(``SKIP_INCREMENTAL_REPAIR``), so that the first full pass reaches a routed
+database, and the setup misses stay open until the clock tree is rebuilt.
 
 Tree builds from the placed database, measured with the M5 wire estimate
 before hold repair, show that smaller clusters and balanced levels narrow the

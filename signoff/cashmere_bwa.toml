@@ -9,15 +9,10 @@ design   = "design.json"
 # is tripled.
 patience = 3
 
-# The routed block as the flow leaves it (base), or after the ECO stage (eco):
-# signoff run ... -D variant=eco
-[vars]
-variant = "base"
-
 [files]
-synth = "build/flow/results/asap7/cashmere_bwa/$variant/1_2_yosys.v"
-odb   = "build/flow/results/asap7/cashmere_bwa/$variant/6_final.odb"
-gds   = "build/flow/results/asap7/cashmere_bwa/$variant/6_final.gds"
+synth = "build/flow/results/asap7/cashmere_bwa/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/cashmere_bwa/base/6_final.odb"
+gds   = "build/flow/results/asap7/cashmere_bwa/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 

@@ -94,7 +94,9 @@ foreach side {west east} first [list 0 $half] last [list [expr {$half - 1}] [exp
     set quarter_net [add_driver clock_macro_${side}_$quarter $buffer_master $side_net $x $y]
     foreach leaf $leaves {
       lassign $leaf x y inst_name iterms
-      set leaf_net [add_driver clock_macro_[string map {. _ [ _ ] _} $inst_name] $leaf_master $quarter_net $x $y]
+      # Escaped brackets of the instance name would leave backslashes, which
+      # the parasitics reader takes as a syntax error.
+      set leaf_net [add_driver clock_macro_[string map {. _ [ _ ] _ \\ {}} $inst_name] $leaf_master $quarter_net $x $y]
       foreach iterm $iterms {
         $iterm connect $leaf_net
       }

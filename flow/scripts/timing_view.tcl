@@ -11,9 +11,9 @@
 # crossings bounded between cells) and without the input driving cell, which
 # the timing model would otherwise count into every arc from the clock port.
 
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "timing_view.tcl: CORNERS must name one corner, got '$corner'"
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "timing_view.tcl: CORNERS must name one corner, got '$view_corner'"
 }
 unset -nocomplain ::env(BWA_IN_FLOW)
 set ::env(BWA_VIEW) 1
@@ -37,5 +37,5 @@ set_propagated_clock [all_clocks]
 # belongs to the integrating level.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-puts "timing_view.tcl: wrote $::env(DESIGN_NAME)_$corner.lib"
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+puts "timing_view.tcl: wrote $::env(DESIGN_NAME)_$view_corner.lib"

@@ -121,8 +121,7 @@ scan shift simulation through every chain, four-state simulation after each
 reset, the clock check, the cell-share check and the proof of the shift-mode
 hold cuts. It takes hours and runs outside CI. Other targets are
 `make bench`, `make model`, `make place`, `make cts`, `make grt`,
-`make route`, `make final`, `make eco`, `make views`, `make early`,
+`make route`, `make final`, `make views`, `make early`,
 `make scan-shift`, `make four-state`, `make clock-check`, `make cell-shares`
 and `make shift-cuts`. The own checks take `NETLIST=...` or `ODB=...` to
-judge another database. `make eco` repairs hold on the routed block in a
-results folder of its own, which `signoff run ... -D variant=eco` reads.
+judge another database.
