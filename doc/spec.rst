@@ -603,22 +603,30 @@ across it. The table gives the resulting points.
 ==========================
 
 ``core_clk`` enters at the middle of the north edge, where its clock
-multiplexer stands. The registers are reached by a tree of LVT ``BUFx12f``
-buffers that the flow's tree builder places, with clock wires estimated as M5.
-The macro clock pins are taken off that tree and get a small placed tree of
-their own from the multiplexer output (root, one buffer for each half with a
-repeater, one for each quarter and one beside each macro), so that they can
-be scheduled early as a group. Insertion delay must stay within 350 ps, and
-skew within 80 ps among flip-flops without a scheduled offset. The clock
+multiplexer stands. A placed trunk of LVT buffers carries it to the
+registers. A ``BUFx24`` root in the middle of the north band drives four trunk
+nodes 100 um apart along the band, and each node feeds the taps of two 50 um
+columns and of the bank channels below them. The 34 taps are ``BUFx16f``
+buffers with at most 500 registers each, and every channel that holds
+registers has a tap at its head, so that one branch runs down each channel.
+A branch of its own serves the centre gap. Each clock gate has a ``BUFx24`` beside it that drives one tap for each
+channel its registers sit in. Under each tap the flow's tree builder places a
+tree of ``BUFx12f`` buffers, with clock wires estimated as M5. After the tree,
+delay cells go in front of the early taps until the middle of every tap's
+arrival range is within 10 ps of the latest.
+
+The macro clock pins are taken off the register tree and get a small placed
+tree of their own from the multiplexer output (root, one buffer for each half
+with a repeater, one for each quarter and one beside each macro), so that they
+can be scheduled early as a group. Insertion delay must stay within 350 ps,
+and skew within 80 ps among flip-flops without a scheduled offset. The clock
 schedule has one entry: every macro clock pin 70 ps early, which covers the
 50 ps macro input hold at FF and gives the access and bank-select path more
 time. The schedule and its reasons are in the clock schedule document.
 ``ring_clk`` and ``test_clk`` get ordinary trees.
 
-The plan placed a trunk of LVT buffers on M6 and M7 along the north band with
-a branch down each bank channel. The register tree is built by the tree
-builder instead, and its measured insertion and skew are recorded with the
-runs.
+The plan put the trunk on M6 and M7. The global router takes clock nets on
+M4 to M7 as a whole, and no layer is fixed for the trunk nets alone.
 
 10. Test
 ========

@@ -88,6 +88,36 @@ register tree:
 
 The spread is set by a few early branches, mostly the gated write-data
 registers of the buffer, and by the bank channels, which the tree reaches
-last. No setting of the stock builder meets the 80 ps skew target, so the
-next tree is the planned trunk with a branch down each channel. The flow
-keeps the stock settings until then.
+last. No setting of the stock builder meets the 80 ps skew target.
+
+A placed trunk (``flow/scripts/clock_trunk.tcl``, specification section 9)
+was then built on the same placed database through the flow's own tree step,
+with the tree builder under each of its 34 taps and delay cells in front of
+the early taps after the tree. Figures are at SS over the 9,248 register
+clock pins of ``core_clk``, before hold repair:
+
+.. table:: Stock tree against the trunk, placed database of R8
+
+   =============================  ============  ============  ============  ============
+   Figure                         Stock,        Trunk,        Stock,        Trunk,
+                                  placement     placement     global route  global route
+   =============================  ============  ============  ============  ============
+   Arrival min / max (ps)         374.8 / 504.6 351.2 / 379.2 380.5 / 517.5 348.5 / 393.0
+   Mean arrival (ps)              416.6         362.8         430.3         371.0
+   Spread (ps)                    129.8         28.0          137.0         44.5
+   1st to 99th percentile (ps)    80.1          23.5          92.6          37.9
+   Worst setup / hold (ps)        -86.4 / -95.7 -51.0 / -62.6 -135.1 /      -87.9 / -43.2
+                                                              -110.4
+   Clock buffers                  1,051         683           1,051         683
+   =============================  ============  ============  ============  ============
+
+The trunk meets the skew target with margin and takes about 55 ps off the
+insertion, which is still 29 ps over the 350 ps target at placement and 43 ps
+over at global route. About 240 ps of it lies ahead of the taps (multiplexer,
+root and the long root wire), and six other arrangements of nodes and taps
+were 10 to 30 ps worse. With the faster register tree the macro tree lands
+only 13 to 47 ps ahead of the registers, against the scheduled 70 ps, and the
+delay cells of the clock offset step can only make a macro later. The
+global-route figure of the trunk comes from a version of the script that
+differed only in form from the committed one. The flow now builds the trunk,
+and no routed pass with it has run yet.

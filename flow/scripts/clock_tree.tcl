@@ -61,3 +61,7 @@ foreach entry $clock_schedule {
   }
 }
 utl::info FLW 910 "[llength $::bwa_macro_clocks] macro clock pins taken off the tree"
+
+# ---------------------------------------------------------------- trunk
+
+source $::env(BWA_FLOW)/scripts/clock_trunk.tcl

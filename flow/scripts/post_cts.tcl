@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(BWA_FLOW)/sdc/cashmere_bwa_func.sdc
 estimate_parasitics -placement
 
+# Delay cells ahead of the early taps of the trunk
+::bwa_trunk_balance
+
 source $::env(BWA_FLOW)/scripts/clock_offset.tcl
 
 # Only hold is repaired here. Setup repair on the propagated tree took 30 s a
