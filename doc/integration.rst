@@ -20,8 +20,9 @@ interface document, section 1.
 The views below are built by ``make views`` from the routed database of the
 block into ``build/handoff``. The timing model is written once per corner,
 each in a session of its own, so that the fast view never carries slow
-delays. No routed database exists yet, so none of these views has been built
-or checked.
+delays. The views of run R9 were built this way. None has yet been read back
+into an integrating level, and the block's timing misses (run R9) are in
+them.
 
 .. table:: Hand-off views
 

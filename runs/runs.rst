@@ -10,7 +10,9 @@ Each run that decided something is listed below, with its record. Timing is
 setup at the slow corner with ideal clocks, 5% derates, 10% on the macros and
 35 ps uncertainty, through detailed placement. Hold is the flow's worst hold
 slack after its hold repair (10 ps margin, both corners), with propagated
-clocks and placement parasitics. Overflow and DRC are given once the stage
+clocks and placement parasitics. For a routed run both are the sign-off
+command's worst figures over both modes and all corners, on extracted
+parasitics. Overflow and DRC are given once the stage
 that measures them has run. Timing that rests on the macros' typical-only
 views is an estimate.
 
@@ -29,4 +31,6 @@ views is an estimate.
          ``route_setup.tcl``
    R8    tree of ``a8b9248`` and      192       global route    +0.2       0            +0.0    0          --    81,323 placed    r8
          ``12552cd``
+   R9    R8 with the flow of          192       sign-off        -231.4     -393.2       -109.9  0          0     81,323 routed    r9
+         ``f0ed3ab``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======
