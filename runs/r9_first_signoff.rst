@@ -29,8 +29,8 @@ nets after register-file instances with escaped brackets, which left
 backslashes in the names. Those eight names were renamed in the routed
 database of this run, and the clock offset step now drops the backslashes.
 
-The layout after routing and fill is ``runs/routed_layout.png`` (cells blue,
-fill green, macros grey, pins red).
+The layout picture ``runs/routed_layout.png`` (cells blue, fill green, macros
+grey, pins red) is that of run R10, which has the same placement.
 
 Sign-off
 ========

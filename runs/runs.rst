@@ -33,4 +33,6 @@ views is an estimate.
          ``12552cd``
    R9    R8 with the flow of          192       sign-off        -231.4     -393.2       -109.9  0          0     81,323 routed    r9
          ``f0ed3ab``
+   R10   R8 with the flow of          192       sign-off        -104.3     -68.2        -80.6   0          0     78,697 routed    r10
+         ``6d91d00``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -12,59 +12,57 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-The design is **not signed off**. The block is routed to GDS, and the full
-sign-off run (`signoff run signoff/cashmere_bwa.toml --record`, both modes at
-SS, TT and FF) gives SIGNOFF FAIL with 24 checks passed and four failed:
-slack, clocks, electrical and ir (run R9, `runs/r9_first_signoff.rst`). Every
-miss is listed in `signoff/pending`. Routing, DRC, LVS, gate-level
-simulation, equivalence, power and the function checks pass. The routed pass
-used the flow of commit `f0ed3ab` with the stock register tree; the flow has
-since moved to the placed clock trunk, which has been measured at placement
-and global routing only (record R8). Figures come from the run named in each
-row, on the tree of the commit given in the run table (`runs/runs.rst`).
-Timing and power that rest on the macros' typical-only views are estimates.
+The design is **not signed off**. The block is routed to GDS with the
+placed clock trunk, and the full sign-off run (`signoff run
+signoff/cashmere_bwa.toml --record`, both modes at SS, TT and FF) passes 24
+checks (run R10, `runs/r10_clock_trunk.rst`). Slack, electrical and ir are
+open, and clocks fails on the ring tree's clock slew at TT. Every miss is
+listed in `signoff/pending`. Routing, DRC, LVS, gate-level simulation,
+equivalence, power and the function checks pass. Run R10 used the flow of
+commit `6d91d00` on the placed database of runs R8 and R9; the earlier pass
+with the stock tree is run R9. Figures come from the run named in each row,
+on the tree of the commit given in the run table (`runs/runs.rst`). Timing and
+power that rest on the macros' typical-only views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, run R9 |
-| Bench runs | all pass | 12 of 12 | sign-off run R9 |
-| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches | sign-off run R9 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off run R9 |
-| Cell count | about 52,000 placed | 81,323 standard cells routed, 4,991 of them hold buffers | sign-off run R9 |
+| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off run R10 |
+| Bench runs | all pass | 12 of 12 | sign-off run R10 |
+| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches | sign-off run R10 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off run R10 |
+| Cell count | about 52,000 placed | 78,697 standard cells routed, 2,736 of them hold buffers | sign-off run R10 |
 | Setup at SS, placed, ideal clocks | WNS no worse than about -59 ps | +0.2 ps, TNS 0 | run R8 |
-| Global routing | no overflow | 0 (usage 17%) | run R8 |
-| Detailed routing and DRC | clean | 0 router violations; 0 DRC violations on the 192 of 960 windows that the deck samples (72,301 markers in 17 rules that stock blocks also break are not judged) | sign-off run R9 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off run R9 |
-| Setup, `func` | met | -231.4 ps at SS (3,450 endpoints, open), +129.6 ps at TT, +298.6 ps at FF | sign-off run R9 |
-| Hold, `func` | met | -19.3 ps at SS, -21.0 at TT, -22.1 at FF (open) | sign-off run R9 |
-| Setup and hold, `shift` | met | setup +852.5 ps at SS; hold -109 ps at every corner (open) | sign-off run R9 |
-| Signal slew | at most 0.32 ns | 0.915 ns, 59 pins over at SS on the `test_mode` net (open) | sign-off run R9 |
-| core_clk insertion delay | at most 350 ps | 497 ps at SS, 330 ps at FF (open) | own clock check, run R9 |
-| Skew without scheduled offset | at most 80 ps | 127 ps at SS, 125 ps at FF (open) | own clock check, run R9 |
-| Scheduled macro offset -70 ps | within 20 ps | -28 to -43 ps at SS (open) | own clock check, run R9 |
-| Static IR drop per rail | at most 3% | 5.37% VDD, 5.41% VSS at SS (open) | sign-off run R9 |
-| Power, workload at SS | reported | 102.2 mW, 85.3 mW of it in the macros (estimate) | sign-off run R9 |
-| Hold buffers | at most 10% of cell area | 3.51% | own cell-share check, run R9 |
-| SLVT cells | at most 25% | 13.18% | own cell-share check, run R9 |
-| Utilization (cells and macros) | 50% at the start | 52.1% routed | sign-off run R9 |
-| Scan shift simulation, every chain | passes | 8 chains, 9,410 flops, 0 mismatches | `make scan-shift`, final netlist of run R9 |
-| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R9 |
-| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R9 |
+| Global routing | no overflow | 0 (usage 16.8%) | run R10 |
+| Detailed routing and DRC | clean | 0 router violations; 0 DRC violations on the 192 of 960 windows that the deck samples (72,103 markers in 17 rules that stock blocks also break are not judged) | sign-off run R10 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off run R10 |
+| Setup, `func` | met | -104.3 ps at SS (2,313 endpoints, TNS -68.2 ns, open), +194.1 ps at TT, +308.8 ps at FF | sign-off run R10 |
+| Hold, `func` | met | -3.4 ps at SS, +0.4 ps at TT, -5.6 ps at FF (open) | sign-off run R10 |
+| Setup and hold, `shift` | met | setup +855.3 ps at SS; hold -75.3 ps at SS, -80.6 ps at TT and FF (open) | sign-off run R10 |
+| Signal slew | at most 0.32 ns | 0.833 ns, 41 pins over at SS on the `test_mode` net (open) | sign-off run R10 |
+| Clock slew | at most 60 ps | 133.3 ps at TT on 41 ring-tree pins (open); SS and FF pass | sign-off run R10 |
+| Port register skew | at most 58.8 ps | 19.3 ps at SS | sign-off run R10 |
+| core_clk insertion delay | at most 350 ps | 380 ps at SS (open), 247 ps at FF | own clock check, run R10 |
+| Skew without scheduled offset | at most 80 ps | 41 ps at SS, 47 ps at FF | own clock check, run R10 |
+| Scheduled macro offset -70 ps | within 20 ps | -16 to -26 ps at SS, +1 to -2 ps at FF (open) | own clock check, run R10 |
+| Static IR drop per rail | at most 3% | 5.35% VDD, 5.41% VSS at SS (open) | sign-off run R10 |
+| Power, workload at SS | reported | 100.9 mW, 85.3 mW of it in the macros (estimate) | sign-off run R10 |
+| Hold buffers | at most 10% of cell area | 1.97% | own cell-share check, run R10 |
+| SLVT cells | at most 25% | 13.37% | own cell-share check, run R10 |
+| Utilization (cells and macros) | 50% at the start | 51.9% routed | sign-off run R10 |
+| Scan shift simulation, every chain | passes | 8 chains, 9,410 flops, 0 mismatches | `make scan-shift`, final netlist of run R10 |
+| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R10 |
+| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R10 |
 
 The sign-off misses and the own checks' misses stand in `signoff/pending`.
 Other known weaknesses:
 
-- The routed pass (R9) used the stock register tree, and no setting of the
-  tree builder tried brought the skew within 80 ps. The flow now builds the
-  placed trunk with a branch down each channel, which gave 28 ps of spread at
-  placement and 45 ps at global routing on the same database (record R8) but
-  has not been routed. Its insertion is still about 30 to 45 ps over 350 ps,
-  and the plan's M6 and M7 layers are not enforced for the trunk nets. The
-  macro clock tree is not early enough for the schedule with either tree.
+- The placed trunk's insertion is still over 350 ps at SS, and the plan's
+  M6 and M7 layers are not enforced for the trunk nets. The macro clock tree
+  is not early enough for the schedule (records R8, R10).
 - No ECO stage exists yet, so the hold misses after routing are not
   repaired, and the repair after global routing is skipped.
-- The timing views were written from the routed database of R9, one corner a
-  session, and were not read back into an integrating level.
+- The timing views were written from the routed database of R10, one corner
+  a session, and were not read back into an integrating level.
 - In the flow, `scan_en` is left free, so scan-in paths are timed at
   `core_clk`; most of the hold buffers sit on them.
 - One of the thirty mutants drawn over all modules survives: the
