@@ -67,7 +67,9 @@ set_output_delay {*}$test_outside -min 0    [all_outputs]
 
 # Every crossing keeps its functional bound, one period of the receiving
 # domain, and has no hold check. test_clk clocks both domains here and the
-# synchronizer flops are not scanned.
+# synchronizer flops are not scanned. The four hold cuts below lie inside
+# test_clk; 'make shift-cuts' proves on the netlist that nothing captured at
+# them reaches a scan pin, a clock pin or a port while this mode holds.
 set core_syncs [get_pins {u_core_rst_sync.sync_stage1*/D
                           u_cdc_bridge.u_ring_reset_sync.sync_stage1*/D
                           u_cdc_bridge.u_request_sync.sync_stage1*/D}]
