@@ -9,14 +9,17 @@ Cashmere-BWA clock schedule
 multiplexer (``u_core_clk_mux``), which stands just inside the pin. Two trees
 leave the multiplexer output.
 
-* The register tree is built by the tree builder of the flow from LVT
-  ``BUFx12f`` buffers, with clock wires estimated as M5. It reaches every
-  ``core_clk`` flip-flop and the three clock gates.
+* The register tree hangs from a placed trunk of LVT buffers along the north
+  band with a tap at the head of each bank channel (specification, section
+  9). Under each tap the flow's tree builder places ``BUFx12f`` buffers, with
+  clock wires estimated as M5. It reaches every ``core_clk`` flip-flop and the
+  three clock gates.
 * The macro tree is placed by the flow's own clock offset step. It has a root
   beside the multiplexer, one buffer for each half of the strip, one for each
   quarter and one beside each macro, and reaches the clock pins of all 17
-  macros. It is shallower than the register tree, so every macro clock is
-  early, and delay cells set each macro's arrival to its scheduled offset.
+  macros. Delay cells can only make a macro later, so the offset is met only
+  where the macro tree is faster than the register tree by more than the
+  schedule asks. With the trunk it is not (run R10: -16 to -26 ps at SS).
 
 ``ring_clk`` and ``test_clk`` get ordinary trees from the tree builder.
 
