@@ -61,7 +61,9 @@ Sign-off
 Slack, electrical and ir are open (each failing item has its row in
 ``signoff/pending``), and clocks failed on its ring-clock slew at TT and on a
 pending row that no longer had a miss under it (the line-port skew of R9),
-which has since been removed. The run took about 19 minutes.
+which has since been removed. A later run of the clocks check alone
+(``--only clocks``) with the row removed gave OPEN. The full run took about
+19 minutes.
 
 .. code-block:: text
 

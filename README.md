@@ -16,8 +16,10 @@ The design is **not signed off**. The block is routed to GDS with the
 placed clock trunk, and the full sign-off run (`signoff run
 signoff/cashmere_bwa.toml --record`, both modes at SS, TT and FF) passes 24
 checks (run R10, `runs/r10_clock_trunk.rst`). Slack, electrical and ir are
-open, and clocks fails on the ring tree's clock slew at TT. Every miss is
-listed in `signoff/pending`. Routing, DRC, LVS, gate-level simulation,
+open. Clocks failed in that run on a pending row left from run R9 with no miss
+under it; with the row removed, the clocks check alone (`--only clocks`) is
+open on the ring tree's clock slew at TT. Every miss is listed in
+`signoff/pending`. Routing, DRC, LVS, gate-level simulation,
 equivalence, power and the function checks pass. Run R10 used the flow of
 commit `6d91d00` on the placed database of runs R8 and R9; the earlier pass
 with the stock tree is run R9. Figures come from the run named in each row,
