@@ -54,4 +54,4 @@ $(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
-	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/eco_extracted.spef
+	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb $(FINAL_STAGE)/eco_extracted.spef

@@ -4,7 +4,14 @@
 
 # Run through the ORFS 'run' target (eco.mk) on a copy of the routed block,
 # 5_route_pre_eco.odb, in a results folder of its own. It writes 5_1_grt.odb
-# and 5_1_grt.sdc there, for the stock detailed route, fill and final steps:
+# and 5_1_grt.sdc there, for the stock detailed route, fill and final steps.
+# Two sessions: the first (steps 1 to 3) extracts and swaps, writes
+# 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
+# the same extraction again. Swaps made outside a repair command leave the
+# parasitics estimator with nets marked stale, and repair_design then stops
+# with EST-0104 (inconsistent parasitics state), as it did in a trial of this
+# stage on a global-route database; a threshold-voltage swap moves no wire,
+# so the first session's extraction still holds in the second.
 #
 #  1. extraction of the routed block (OpenRCX, the platform's rules);
 #  2. both modes loaded in their flow form, each at SS and FF;
@@ -32,6 +39,10 @@ set setup_passes     [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_S
 set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
+set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
+if {$eco_part ni {setup repair}} {
+  error "eco.tcl: ECO_PART must be setup or repair, got '$eco_part'"
+}
 
 # ---------------------------------------------------------------- procedures
 
@@ -175,19 +186,25 @@ proc count_swaps {block before} {
 foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
   read_liberty $lib
 }
-log_cmd read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+if {$eco_part eq "setup"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+} else {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_setup.odb
+}
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics and modes
 
 # Via resistances as the sign-off extraction sets them, in ohms a cut
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
+if {$eco_part eq "setup"} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $::env(RESULTS_DIR)/eco_extracted.spef
 }
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $::env(RESULTS_DIR)/eco_extracted.spef
 log_cmd read_spef -name extracted $::env(RESULTS_DIR)/eco_extracted.spef
 
 # Both modes stay loaded in their flow form, a scene for each corner, so that
@@ -212,13 +229,9 @@ set_mode func
 # The wire RC of new and changed nets is set per scene, so after the scenes.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-report_stage "before"
 
 # ---------------------------------------------------------------- clock nets held
 
-foreach net $clock_nets {
-  $net setDoNotTouch 1
-}
 set clock_cells {}
 foreach net $clock_nets {
   foreach iterm [$net getITerms] {
@@ -226,18 +239,8 @@ foreach net $clock_nets {
   }
 }
 set clock_cells [lsort -unique $clock_cells]
-utl::info FLW 952 "Clock nets held: [llength $clock_nets], with [llength $clock_cells] cells on them"
 
-remove_fillers
-set before [placement_state $block]
-log_cmd global_route -start_incremental
-
-# Unchanged nets keep their extracted parasitics, and changed ones are
-# estimated from placement. The routed parasitics source rebuilds nets from
-# global routes that detailed routing no longer matches (RSZ-0074).
-est::set_parasitics_src placement
-
-# ---------------------------------------------------------------- setup
+# ---------------------------------------------------------------- setup (first session)
 
 # Threshold-voltage swaps only: the outline and pins of each cell stay, so
 # its wires still meet it. In each pass every LVT or RVT logic cell on the
@@ -274,48 +277,78 @@ proc slvt_count {block} {
   return [list $slvt $cells]
 }
 
-set clock_cell_set [dict create]
-foreach name $clock_cells {
-  dict set clock_cell_set $name 1
-}
-lassign [slvt_count $block] slvt_cells core_cells
-set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
-for {set pass 0} {$pass < $setup_passes} {incr pass} {
-  set paths [find_timing_paths -path_delay max -scenes func_slow \
-    -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [expr {$setup_margin * 1e-12}] -sort_by_slack]
-  set swapped 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      # A port at either end of the path has no cell.
-      if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || [dict exists $clock_cell_set [$inst getName]]} {
-        continue
-      }
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock] || $slvt_cells >= $slvt_bound} {
-        continue
-      }
-      set twin [slvt_twin $master]
-      if {$twin ne ""} {
-        $inst swapMaster $twin
-        incr swapped
-        incr slvt_cells
+if {$eco_part eq "setup"} {
+  report_stage "before"
+  set before [placement_state $block]
+
+  set clock_cell_set [dict create]
+  foreach name $clock_cells {
+    dict set clock_cell_set $name 1
+  }
+  lassign [slvt_count $block] slvt_cells core_cells
+  set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
+  for {set pass 0} {$pass < $setup_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay max -scenes func_slow \
+      -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$setup_margin * 1e-12}] -sort_by_slack]
+    set swapped 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        # A port at either end of the path has no cell.
+        if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [dict exists $clock_cell_set [$inst getName]]} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || $slvt_cells >= $slvt_bound} {
+          continue
+        }
+        set twin [slvt_twin $master]
+        if {$twin ne ""} {
+          $inst swapMaster $twin
+          incr swapped
+          incr slvt_cells
+        }
       }
     }
+    utl::info FLW 962 [format "Setup pass %d: %d paths within %.0f ps, %d cells to SLVT, worst %.1f ps" \
+      $pass [llength $paths] $setup_margin $swapped [expr {1e12 * [sta::worst_slack_scene func_slow max]}]]
+    if {$swapped == 0} {
+      break
+    }
   }
-  utl::info FLW 962 [format "Setup pass %d: %d paths within %.0f ps, %d cells to SLVT, worst %.1f ps" \
-    $pass [llength $paths] $setup_margin $swapped [expr {1e12 * [sta::worst_slack_scene func_slow max]}]]
-  if {$swapped == 0} {
-    break
-  }
+  utl::info FLW 961 "Setup step: [count_swaps $block $before] cells swapped, [restore_footprints $block $before] given their old footprint back"
+  log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_setup.odb
+
+  # The second session's output joins this one's log.
+  set ::env(ECO_PART) repair
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  utl::info FLW 964 "Setup step written: $::env(RESULTS_DIR)/5_0_eco_setup.odb; repair session started"
+  exec $openroad -exit -no_init -threads 8 -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
+  exit
 }
-utl::info FLW 961 "Setup step: [count_swaps $block $before] cells swapped, [restore_footprints $block $before] given their old footprint back"
+
+# ---------------------------------------------------------------- clock nets held (second session)
+
 report_stage "setup"
 set setup_wns [sta::worst_slack_scene func_slow max]
+
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 952 "Clock nets held: [llength $clock_nets], with [llength $clock_cells] cells on them"
+
+remove_fillers
+set before [placement_state $block]
+log_cmd global_route -start_incremental
+
+# Unchanged nets keep their extracted parasitics, and changed ones are
+# estimated from placement. The routed parasitics source rebuilds nets from
+# global routes that detailed routing no longer matches (RSZ-0074).
+est::set_parasitics_src placement
 
 # ---------------------------------------------------------------- electrical
 
