@@ -78,8 +78,9 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_cells
   }
-  # repair_timing names every buffer it inserts for hold 'hold<N>'.
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # repair_timing names every buffer it inserts for hold 'hold<N>', and the
+  # ECO stage its delay buffers before the endpoints left 'hold_pad_<N>'.
+  if {[regexp {^hold(_pad_)?[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]

@@ -19,7 +19,8 @@
 #     and pins, so that no wire moves (func at SS, where setup fails);
 #  4. slew, capacitance and fanout: repair_design, with test_mode released
 #     from its case analysis so that its nets are seen too;
-#  5. hold in both modes at both corners: delay buffers;
+#  5. hold in both modes at both corners: delay buffers from repair_timing,
+#     then rounds of one delay buffer before each endpoint still short;
 #  6. the new and reshaped cells legalized with every other cell locked;
 #  7. incremental global routing, then every signal wire taken off, so that
 #     detailed routing routes the whole block again from the new guides.
@@ -290,7 +291,7 @@ if {$eco_part eq "setup"} {
   for {set pass 0} {$pass < $setup_passes} {incr pass} {
     set paths [find_timing_paths -path_delay max -scenes func_slow \
       -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$setup_margin * 1e-12}] -sort_by_slack]
+      -slack_max $setup_margin -sort_by_slack]
     set swapped 0
     foreach path $paths {
       foreach point [get_property $path points] {
@@ -379,6 +380,68 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
 }
 utl::info FLW 959 "Clock cells given their old master back: [restore_clock_cells $block $before $clock_cells]"
 report_stage "hold"
+
+# ---------------------------------------------------------------- hold, endpoints left
+
+# repair_timing -hold can leave endpoints unmended: in a trial of this stage
+# it stopped gaining on the ring output ports in shift at FF (-46.2 ps over
+# 200 iterations). Each round below puts one delay buffer in front of every
+# endpoint still within half the hold margin in any scene, where that
+# endpoint's setup slack in both slow scenes leaves room for one more
+# buffer. In the same trial two rounds took func at FF from -22.5 ps
+# (125 endpoints) to -3.6 ps (3) and shift at FF from -80.4 to -61.9 ps.
+set pad_cell       BUFx2_ASAP7_75t_L
+set pad_rounds     8
+set pad_setup_room 40
+set pad_limit      2000
+
+proc setup_slack_ps {pin} {
+  set worst 1e9
+  foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay max -to $pin -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set pads 0
+for {set round 0} {$round < $pad_rounds && $pads < $pad_limit} {incr round} {
+  set short [dict create]
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count $pad_limit \
+                    -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+      set pin [get_property $path endpoint]
+      dict set short [get_full_name $pin] $pin
+    }
+  }
+  # Setup room is read for every endpoint before any buffer goes in.
+  set roomy {}
+  dict for {name pin} $short {
+    if {[setup_slack_ps $pin] >= $pad_setup_room} {
+      lappend roomy $name $pin
+    }
+  }
+  set padded 0
+  foreach {name pin} $roomy {
+    if {$pads >= $pad_limit} {
+      break
+    }
+    if {[catch {insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+                  -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads} message]} {
+      utl::warn FLW 966 "No delay buffer before $name: $message"
+      continue
+    }
+    incr pads
+    incr padded
+  }
+  utl::info FLW 965 [format "Hold padding round %d: %d endpoints within %.1f ps of hold, %d with %d ps of setup room, %d padded" \
+    $round [dict size $short] [expr {$hold_margin / 2.0}] [expr {[llength $roomy] / 2}] $pad_setup_room $padded]
+  if {$padded == 0} {
+    break
+  }
+}
+report_stage "padded"
 
 set drop [expr {1e12 * ($setup_wns - [sta::worst_slack_scene func_slow max])}]
 if {$drop > 1.0} {
