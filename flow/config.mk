@@ -96,6 +96,18 @@ export TNS_END_PERCENT         = 100
 export PRE_GLOBAL_ROUTE_TCL    = $(BWA_FLOW)/scripts/route_setup.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# ---------------------------------------------------------------- ECO stage
+
+# The ECO stage routes its changes in a session of its own
+# (flow/scripts/eco.tcl), so the stock detailed-route step of its folder only
+# passes the routed block on. Its final report runs in a make call of its
+# own (flow/eco.mk), which keeps the extraction that this setting would skip.
+ifeq ($(FLOW_VARIANT),eco)
+ifneq ($(filter do-5_2_route,$(MAKECMDGOALS)),)
+export SKIP_DETAILED_ROUTE     = 1
+endif
+endif
+
 # ---------------------------------------------------------------- final report
 
 # M8 and M9 carry the mesh, and the platform gives them no resistance.

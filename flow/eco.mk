@@ -2,9 +2,10 @@
 # eco.mk : post-route ECO stage of cashmere_bwa
 # ============================================================================
 
-# The routed block of the base flow is repaired in a results folder of its
-# own (flow/scripts/eco.tcl), and the stock steps then route the changed
-# nets, fill, write the final report and stream the GDS there. Every later
+# The routed block of the base flow is repaired, and its changed nets
+# routed, in a results folder of its own (flow/scripts/eco.tcl); the stock
+# steps then fill, write the final report and stream the GDS there (their
+# detailed-route step only passes the block on, config.mk). Every later
 # target (sign-off, views, own checks) reads the final block from
 # $(FINAL_STAGE).
 FINAL_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco
@@ -54,4 +55,5 @@ $(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
-	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb $(FINAL_STAGE)/eco_extracted.spef
+	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb \
+	  $(FINAL_STAGE)/5_0_eco_repair.odb $(FINAL_STAGE)/eco_extracted.spef

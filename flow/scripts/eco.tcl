@@ -4,10 +4,11 @@
 
 # Run through the ORFS 'run' target (eco.mk) on a copy of the routed block,
 # 5_route_pre_eco.odb, in a results folder of its own. It writes 5_1_grt.odb
-# and 5_1_grt.sdc there, for the stock detailed route, fill and final steps.
-# Two sessions: the first (steps 1 to 3) extracts and swaps, writes
+# and 5_1_grt.sdc there, for the stock fill and final steps.
+# Three sessions: the first (steps 1 to 3) extracts and swaps, writes
 # 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
-# the same extraction again. Swaps made outside a repair command leave the
+# the same extraction again and writes 5_0_eco_repair.odb for the third,
+# the detailed route (step 7). Swaps made outside a repair command leave the
 # parasitics estimator with nets marked stale, and repair_design then stops
 # with EST-0104 (inconsistent parasitics state), as it did in a trial of this
 # stage on a global-route database; a threshold-voltage swap moves no wire,
@@ -22,8 +23,8 @@
 #  5. hold in both modes at both corners: delay buffers from repair_timing,
 #     then rounds of one delay buffer before each endpoint still short;
 #  6. the new and reshaped cells legalized with every other cell locked;
-#  7. incremental global routing, then every signal wire taken off, so that
-#     detailed routing routes the whole block again from the new guides.
+#  7. incremental global routing, and in a third session detailed routing
+#     of the nets left without wires, with every other wire kept.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -41,8 +42,15 @@ set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
 set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
-if {$eco_part ni {setup repair}} {
-  error "eco.tcl: ECO_PART must be setup or repair, got '$eco_part'"
+if {$eco_part ni {setup repair route}} {
+  error "eco.tcl: ECO_PART must be setup, repair or route, got '$eco_part'"
+}
+
+# Starts the next session on this script, with its output in this log
+proc next_session {part} {
+  set ::env(ECO_PART) $part
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -threads 8 -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
 }
 
 # ---------------------------------------------------------------- procedures
@@ -180,6 +188,52 @@ proc count_swaps {block before} {
     }
   }
   return $swaps
+}
+
+# ---------------------------------------------------------------- detailed route (third session)
+
+# The nets whose wires the repair, the legalization and the incremental
+# global route took off are routed with every other wire kept, in the
+# arguments of the stock detailed-route step, and the routed block is
+# written as 5_1_grt.odb, which the stock step of this folder then passes
+# on unrouted again (SKIP_DETAILED_ROUTE, config.mk). The stock router run
+# again over a block that is already routed stopped with broken
+# connectivity (DRT-0206) in a trial on the platform's example design, so
+# the block is routed here, in one session. Should the router stop, every
+# signal wire is taken off and the whole block is routed from the guides.
+if {$eco_part eq "route"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
+  set block [ord::get_db_block]
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set arguments [concat -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log $arguments -verbose 1 -drc_report_iter_step 5]
+  if {[catch {log_cmd detailed_route {*}$arguments} message]} {
+    utl::warn FLW 967 "Detailed route of the open nets stopped ($message); every signal wire is taken off and the block is routed again"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 968 "Signal wires taken off: $destroyed"
+    log_cmd detailed_route {*}$arguments
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 969 "The ECO's detailed route left unrouted nets"
+  }
+  log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_1_grt.odb"
+  exit
 }
 
 # ---------------------------------------------------------------- libraries and block
@@ -324,11 +378,8 @@ if {$eco_part eq "setup"} {
   utl::info FLW 961 "Setup step: [count_swaps $block $before] cells swapped, [restore_footprints $block $before] given their old footprint back"
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_setup.odb
 
-  # The second session's output joins this one's log.
-  set ::env(ECO_PART) repair
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   utl::info FLW 964 "Setup step written: $::env(RESULTS_DIR)/5_0_eco_setup.odb; repair session started"
-  exec $openroad -exit -no_init -threads 8 -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
+  next_session repair
   exit
 }
 
@@ -514,12 +565,8 @@ foreach net $clock_nets {
 
 # ---------------------------------------------------------------- global route
 
-# After the incremental global route every signal wire comes off, and
-# detailed routing routes all nets again from the new guides. Taking off only the
-# wires of the nets on changed cells left detailed routing with broken
-# connectivity (DRT-0206) on nets that the ECO had not touched, in a trial
-# of this stage on the platform's small example design; a full route from
-# the guides passed there.
+# The repair, the legalization and the incremental global route take the
+# wires off the nets that they change; the third session routes them.
 set touched {}
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -531,14 +578,18 @@ foreach name $changed {
 }
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set destroyed 0
+set open_nets 0
+set signal_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {![$net isSpecial]} {
+    incr signal_nets
+    if {[$net getWire] eq "NULL"} {
+      incr open_nets
+    }
   }
 }
-utl::info FLW 955 "Nets on changed cells: [dict size $touched]; signal wires removed for a full detailed route: $destroyed"
+utl::info FLW 955 "Nets on changed cells: [dict size $touched]; signal nets without wires: $open_nets of $signal_nets"
 
-log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
-utl::info FLW 956 "ECO repair written: $::env(RESULTS_DIR)/5_1_grt.odb"
+log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
+utl::info FLW 964 "ECO repair written: $::env(RESULTS_DIR)/5_0_eco_repair.odb; route session started"
+next_session route
