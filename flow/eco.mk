@@ -40,8 +40,9 @@ ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl
 
 eco: $(FINAL_STAGE)/6_final.gds
 
+# The stage starts from the routed block and its constraints.
 $(FLOW_STAGE)/5_route.odb: $(SHIFT_HOLD) FORCE
-	$(ORFS) $@
+	$(ORFS) $@ $(FLOW_STAGE)/5_route.sdc
 
 # The stock steps from detailed routing on run unconditionally, because the
 # folder's earlier stages are not built by ORFS's own rules.
