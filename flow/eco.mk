@@ -15,8 +15,9 @@ ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 ECO_HOLD_MARGIN  ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_SLEW_MARGIN  ?= 20
-# Passes of the setup step
+# Passes of the setup step, and iterations of the hold repair
 ECO_SETUP_PASSES ?= 8
+ECO_HOLD_ITERATIONS ?= 100
 
 # The thread count is pinned, as in eco.tcl, so that a run repeats exactly.
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -32,7 +33,8 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES)
+  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
+  ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS)
 
 ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl
 

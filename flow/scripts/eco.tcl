@@ -35,6 +35,7 @@ set_thread_count 8
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set slew_margin  $::env(ECO_SLEW_MARGIN)
+set hold_iterations [expr {[info exists ::env(ECO_HOLD_ITERATIONS)] ? $::env(ECO_HOLD_ITERATIONS) : 100}]
 # Passes of the setup step, and the SLVT share of cells (percent) at which
 # its swaps stop, below the specification's 25%
 set setup_passes     [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 8}]
@@ -424,9 +425,12 @@ report_stage "design"
 
 # The buffer bound stops the repair with RSZ-0060 when it is reached; the
 # buffers inserted until then stay, and the hold lines below show what is
-# left.
+# left. Its iterations are bounded too: on the routed block of run R15 the
+# first 120 took six minutes and each later one about 25 s, with 450
+# endpoints inside the margin; the delay buffers of the next step then
+# serve the endpoints left, at one timing update a round.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-      -max_buffer_percent 3 -verbose} message]} {
+      -max_buffer_percent 3 -max_iterations $hold_iterations -verbose} message]} {
   utl::warn FLW 958 "Hold repair stopped: $message"
 }
 utl::info FLW 959 "Clock cells given their old master back: [restore_clock_cells $block $before $clock_cells]"
