@@ -41,4 +41,7 @@ views is an estimate.
          ECO stage of ``95d3fda``                   (stopped)
    R14   R13 placement, tree step     192       global route    --         --           --      0          --    placed           r14
          of ``7253ae0``
+   R15   R13 placement, flow of       192       ECO stage       --         --           --      0          --    routed           r15
+         ``47ad1d7``, ECO stage of
+         ``3714ac1``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -27,19 +27,22 @@ named in each row, on the tree of the commit given in the run table
 (`runs/runs.rst`). Timing and power that rest on the macros' typical-only
 views are estimates.
 
-Since run R12 the flow has a post-route ECO stage (`flow/eco.mk`, record
-R13): on the routed block with extracted parasitics it swaps cells on the
-failing setup paths of `func` at SS to SLVT, repairs slew and hold in both
-modes at SS and FF, and routes the block again from incremental global
-routing, then fills and streams the GDS; sign-off, the views and the own
-checks read its result. It has not yet run on a routed database of this
-design: run R13, `make signoff` from a clean checkout, repeated R12's
-stages through global routing and stopped in detailed routing when the
-host ran out of memory. The clock tree step changed after R13 (record R14,
-judged at global routing only): skew fell from 63.7 to 45.6 ps and
-insertion from 382.7 to 365.7 ps at SS there. No figure in the table below
-rests on the ECO stage or the changed tree, and release 1.0 has not been
-made.
+Since run R12 the flow has a post-route ECO stage (`flow/eco.mk`,
+`flow/scripts/eco.tcl`): on the routed block with extracted parasitics it
+swaps cells on the failing setup paths of `func` at SS to SLVT, repairs
+slew and hold in both modes at SS and FF, puts delay buffers before the
+hold endpoints that the repair leaves, routes the changed nets with every
+other wire kept, then fills and streams the GDS; sign-off, the views and
+the own checks read its result. Run R15 (`runs/r15_eco_routed.rst`) routed
+the tree of record R14 (0 router violations) and ran the ECO stage on it
+for the first time. By the stage's own timing (OpenRCX parasitics, both
+modes at SS and FF), the routed block had `func` setup at SS of -52.1 ps
+on 90 endpoints, and after the setup swaps -18.7 ps on one endpoint; slew
+misses fell from 31 pins to 1. The sign-off command has not yet run on the
+ECO'd block, so no row of the table below rests on the ECO stage except
+where it says so, and release 1.0 has not been made. The own clock check
+rows give run R15's routed block (before the ECO stage, which holds the
+clock nets).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,9 +62,9 @@ made.
 | Signal slew | at most 0.32 ns | 0.594 ns, 33 pins over at SS, led by the clock multiplexer's select (open) | sign-off run R12 |
 | Clock slew | at most 60 ps at TT | 50.8 ps at TT, 0 of 9,619 pins over | sign-off run R12 |
 | Port buffers | every port | every port buffered | sign-off run R12 |
-| core_clk insertion delay | at most 350 ps | 371.7 ps at SS (open), 253.9 ps at FF | own clock check, run R12 |
-| Skew without scheduled offset | at most 80 ps | 71.2 ps at SS, 70.4 ps at FF | own clock check, run R12 |
-| Scheduled macro offset | SS -70 ps, FF -20 ps, within 20 ps | -25.2 to -33.9 ps at SS, -49.8 to -58.8 ps at FF (open) | own clock check, run R12 |
+| core_clk insertion delay | at most 350 ps | 352.1 ps at SS (open), 244.7 ps at FF | own clock check, run R15 (routed, before the ECO stage) |
+| Skew without scheduled offset | at most 80 ps | 48.2 ps at SS, 59.0 ps at FF | own clock check, run R15 (routed, before the ECO stage) |
+| Scheduled macro offset | SS -70 ps, FF -20 ps, within 20 ps | -26.2 to -33.6 ps at SS, -47.7 to -56.5 ps at FF (open) | own clock check, run R15 (routed, before the ECO stage) |
 | Static IR drop per rail | at most 3% | 1.84% VDD, 2.00% VSS at SS (estimate) | sign-off run R12 |
 | Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | run R12 |
 | Hold buffers | at most 10% of cell area | 1.58% | own cell-share check, run R12 |
@@ -75,16 +78,16 @@ made.
 The sign-off misses and the own checks' misses stand in `signoff/pending`.
 Other known weaknesses:
 
-- The ECO stage has run only on a global-route database of this design
-  (with placement parasitics in place of extraction), where its setup step
-  took `func` at SS from -90.0 to -26.1 ps and its slew repair then stopped
-  (EST-0104), and end to end on the platform's routed example design
-  (record R13); not on a routed database of this design. It routes the
-  whole block again, because a detailed route that kept the unchanged wires
-  broke connectivity in the trial. Its full detailed route makes the flow
-  about an hour longer.
+- The ECO stage has run once on a routed database of this design (run
+  R15), and the sign-off command has not yet read its result. Its setup
+  step swaps threshold voltages only, and one `func` endpoint at SS was
+  left at -18.7 ps by the stage's own timing. The partial detailed route
+  of its changes was tried only on the platform's example design before
+  this run.
 - The macro offsets of the clock schedule (SS -70 ps, FF -20 ps) are not
-  met by the tree as built, at either corner (records R12 and R14).
+  met by the tree as built, at either corner (records R12, R14 and R15).
+  The routed offsets of run R15 lie within one value of -40 ps and 20 ps at
+  both corners; the schedule has not been changed.
 - The repair after global routing is bounded at 150 iterations.
 - The plan's M6 and M7 layers are not enforced for the trunk nets: the
   global router takes its layer range for all clock nets at once.
