@@ -15,9 +15,10 @@ ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 ECO_HOLD_MARGIN  ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_SLEW_MARGIN  ?= 20
-# Passes of the setup step, and iterations of the hold repair
+# Passes of the setup step; iterations of repair_timing's hold repair, which
+# runs only above 0 (flow/scripts/eco.tcl)
 ECO_SETUP_PASSES ?= 8
-ECO_HOLD_ITERATIONS ?= 100
+ECO_HOLD_ITERATIONS ?= 0
 
 # The thread count is pinned, as in eco.tcl, so that a run repeats exactly.
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \

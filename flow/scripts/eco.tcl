@@ -35,7 +35,7 @@ set_thread_count 8
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set slew_margin  $::env(ECO_SLEW_MARGIN)
-set hold_iterations [expr {[info exists ::env(ECO_HOLD_ITERATIONS)] ? $::env(ECO_HOLD_ITERATIONS) : 100}]
+set hold_iterations [expr {[info exists ::env(ECO_HOLD_ITERATIONS)] ? $::env(ECO_HOLD_ITERATIONS) : 0}]
 # Passes of the setup step, and the SLVT share of cells (percent) at which
 # its swaps stop, below the specification's 25%
 set setup_passes     [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 8}]
@@ -425,11 +425,12 @@ report_stage "design"
 
 # The buffer bound stops the repair with RSZ-0060 when it is reached; the
 # buffers inserted until then stay, and the hold lines below show what is
-# left. Its iterations are bounded too: on the routed block of run R15 the
-# first 120 took six minutes and each later one about 25 s, with 450
-# endpoints inside the margin; the delay buffers of the next step then
-# serve the endpoints left, at one timing update a round.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+# left. On the routed block of run R15 its first 120 iterations took six
+# minutes and each later one about 25 s, with 450 endpoints inside the
+# margin, and -max_iterations did not stop it at 100. It therefore runs
+# only when ECO_HOLD_ITERATIONS is above zero (eco.mk sets 0), and the
+# delay buffers of the next step serve hold, at one timing update a round.
+if {$hold_iterations > 0 && [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
       -max_buffer_percent 3 -max_iterations $hold_iterations -verbose} message]} {
   utl::warn FLW 958 "Hold repair stopped: $message"
 }
