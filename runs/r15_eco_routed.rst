@@ -135,7 +135,8 @@ Changes in this run
    afresh, and the two trials do not agree.
 2. ``repair_timing -hold`` stopped gaining on the ring output ports in
    ``shift`` (-46.2 ps over 200 iterations in the same trial). The stage
-   now ends its hold step with rounds of one delay buffer
+   now ends its hold step (since ``aa15631`` the rounds are the whole step,
+   below) with rounds of one delay buffer
    (``BUFx2_ASAP7_75t_L``, named ``hold_pad_<N>``) before every endpoint
    still within half the hold margin in any scene, where the endpoint keeps
    40 ps of setup slack in both slow scenes (``6a26f41``). In the trial two
@@ -193,11 +194,15 @@ here (-18.7 ps): with extracted parasitics the swapped nets kept theirs.
 The hold repair counts the endpoints inside its 10 ps margin (450); the
 scenes' failing counts above are those below zero. It ran 150 iterations
 in 14 minutes, the later ones about 25 s each, and was stopped: at that
-rate its 450 endpoints would have taken about three hours. The repair is
-now bounded at 100 iterations (``c92d47d``), and the second session was
-started again on the same ``5_0_eco_setup.odb`` and ``eco_extracted.spef``
-by the commands of ``flow/eco.mk`` (``5_0_eco_repair.log``); its ``setup``
-lines repeat the above exactly.
+rate its 450 endpoints would have taken about three hours. With a bound of
+100 iterations (``c92d47d``) the second session was started again on the
+same ``5_0_eco_setup.odb`` and ``eco_extracted.spef`` by the commands of
+``flow/eco.mk``; its ``setup`` and ``design`` lines repeated the above
+exactly, and its hold repair passed iteration 120 at the same pace, so
+``-max_iterations`` does not bound it. The hold repair now runs only when
+``ECO_HOLD_ITERATIONS`` is above zero, and ``flow/eco.mk`` sets 0
+(``aa15631``): the delay-buffer rounds serve hold. The second session was
+started a third time so (``5_0_eco_repair2.log``).
 
 RESUMED_LINES
 

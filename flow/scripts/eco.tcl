@@ -20,8 +20,9 @@
 #     and pins, so that no wire moves (func at SS, where setup fails);
 #  4. slew, capacitance and fanout: repair_design, with test_mode released
 #     from its case analysis so that its nets are seen too;
-#  5. hold in both modes at both corners: delay buffers from repair_timing,
-#     then rounds of one delay buffer before each endpoint still short;
+#  5. hold in both modes at both corners: rounds of one delay buffer before
+#     each endpoint short of hold (repair_timing's hold repair first only
+#     when ECO_HOLD_ITERATIONS is above zero);
 #  6. the new and reshaped cells legalized with every other cell locked;
 #  7. incremental global routing, and in a third session detailed routing
 #     of the nets left without wires, with every other wire kept.

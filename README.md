@@ -30,9 +30,9 @@ views are estimates.
 Since run R12 the flow has a post-route ECO stage (`flow/eco.mk`,
 `flow/scripts/eco.tcl`): on the routed block with extracted parasitics it
 swaps cells on the failing setup paths of `func` at SS to SLVT, repairs
-slew and hold in both modes at SS and FF, puts delay buffers before the
-hold endpoints that the repair leaves, routes the changed nets with every
-other wire kept, then fills and streams the GDS; sign-off, the views and
+slew, puts delay buffers before the endpoints short of hold in both modes
+at SS and FF, routes the changed nets with every other wire kept, then
+fills and streams the GDS; sign-off, the views and
 the own checks read its result. Run R15 (`runs/r15_eco_routed.rst`) routed
 the tree of record R14 (0 router violations) and ran the ECO stage on it
 for the first time. By the stage's own timing (OpenRCX parasitics, both
