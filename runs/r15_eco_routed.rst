@@ -2,9 +2,9 @@
 .. r15_eco_routed.rst : the tree of R14 routed, and the ECO stage on it
 .. ===========================================================================
 
-===================================================
+=====================================================
 R15 Routed block with the R14 tree, and the ECO stage
-===================================================
+=====================================================
 
 This run takes the legal placement of run R13 (a clean clone whose
 synthesis, floorplan and placement inputs are those of every later commit)
@@ -21,10 +21,12 @@ The block routed with 0 router violations. By the ECO stage's own timing
 (OpenRCX parasitics, both modes at SS and FF) the routed block had ``func``
 setup at SS of -52.1 ps on 90 endpoints; the setup swaps left one endpoint
 at -18.7 ps, and the slew repair took the slew misses at SS from 31 pins
-to 1. The stage was stopped once in its hold repair and resumed from its
-second session (below); when this record was written its later steps were
-still running, and the sign-off command had not read an ECO'd block. This
-run has no sign-off figures.
+to 1. The stage was stopped twice in its hold repair and resumed from its second
+session (below); with the hold step as delay-buffer rounds alone, 59
+buffers took the worst hold at FF to +5.1 ps in both modes, the ring
+output ports included. When this record was written the stage's partial
+detailed route was running, and the sign-off command had not read an
+ECO'd block. This run has no sign-off figures.
 
 Base stages
 ===========
@@ -204,15 +206,39 @@ exactly, and its hold repair passed iteration 120 at the same pace, so
 (``aa15631``): the delay-buffer rounds serve hold. The second session was
 started a third time so (``5_0_eco_repair2.log``).
 
-RESUMED_LINES
+Third start of the second session, with the hold step as the delay-buffer
+rounds alone (``5_0_eco_repair2.log``; its ``setup`` and ``design`` lines
+again repeat the above):
+
+.. code-block:: text
+
+   [INFO FLW-0950] hold     shift fast  setup   1073.0 ps  TNS        0.0 ps      0 failing  hold   -11.8 ps     9 failing  slew   0  cap   0
+   [INFO FLW-0965] Hold padding round 0: 38 endpoints within 5.0 ps of hold, 38 with 40 ps of setup room, 38 padded
+   [INFO FLW-0965] Hold padding round 1: 19 endpoints within 5.0 ps of hold, 19 with 40 ps of setup room, 19 padded
+   [INFO FLW-0965] Hold padding round 2: 2 endpoints within 5.0 ps of hold, 2 with 40 ps of setup room, 2 padded
+   [INFO FLW-0965] Hold padding round 3: 0 endpoints within 5.0 ps of hold, 0 with 40 ps of setup room, 0 padded
+   [INFO FLW-0950] padded   func  slow  setup    -17.4 ps  TNS      -17.4 ps      1 failing  hold    18.7 ps     0 failing  slew   1  cap   0
+   [INFO FLW-0950] padded   func  fast  setup    323.4 ps  TNS        0.0 ps      0 failing  hold     5.1 ps     0 failing  slew   0  cap   0
+   [INFO FLW-0950] padded   shift slow  setup    968.3 ps  TNS        0.0 ps      0 failing  hold    18.7 ps     0 failing  slew   1  cap   0
+   [INFO FLW-0950] padded   shift fast  setup   1073.0 ps  TNS        0.0 ps      0 failing  hold     5.1 ps     0 failing  slew   0  cap   0
+   [INFO FLW-0957] Hold buffers: 59 added, 2162 in all, 1.51% of the standard-cell area
+   [INFO FLW-0954] Cells: 90812 before, 90933 after, 448 new, moved, reshaped or reconnected
+   [INFO FLW-0955] Nets on changed cells: 3890; signal nets without wires: 361 of 84020
+
+Fifty-nine delay buffers in three rounds took hold at FF from +0.8 ps in
+``func`` and -11.8 ps in ``shift`` (the nine ring output ports) to +5.1 ps
+in both, and cost no setup. The legalization and the incremental global
+route left 361 signal nets without wires for the third session, whose
+detailed route had started when this record was written. The figures
+above are the stage's estimates on extracted parasitics for the unchanged
+nets and placement estimates for the changed ones, before their routing.
 
 
 Open
 ====
 
-* The ECO stage's hold repair, delay-buffer rounds, legalization and
-  partial detailed route on this block, and the stock fill, final report
-  and GDS after them: RESUMED_STATE
+* The ECO stage's partial detailed route on this block (started), and the
+  stock fill, final report and GDS after it.
 * The sign-off command on the ECO'd block, the hand-off views and the own
   checks of its final netlist; run R12 stays the latest signed-off figures.
 * The endpoint left by the setup swaps (-18.7 ps by the stage's timing) is

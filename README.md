@@ -37,8 +37,11 @@ the own checks read its result. Run R15 (`runs/r15_eco_routed.rst`) routed
 the tree of record R14 (0 router violations) and ran the ECO stage on it
 for the first time. By the stage's own timing (OpenRCX parasitics, both
 modes at SS and FF), the routed block had `func` setup at SS of -52.1 ps
-on 90 endpoints, and after the setup swaps -18.7 ps on one endpoint; slew
-misses fell from 31 pins to 1. The sign-off command has not yet run on the
+on 90 endpoints, and after the setup swaps -17.4 ps on one endpoint; slew
+misses fell from 31 pins to 1, and 59 delay buffers took the worst hold at
+FF from -11.8 ps (nine ring output ports, `shift`) to +5.1 ps in both
+modes. Its detailed route of the 361 changed nets had not finished when
+this status was written. The sign-off command has not yet run on the
 ECO'd block, so no row of the table below rests on the ECO stage except
 where it says so, and release 1.0 has not been made. The own clock check
 rows give run R15's routed block (before the ECO stage, which holds the
@@ -81,7 +84,7 @@ Other known weaknesses:
 - The ECO stage has run once on a routed database of this design (run
   R15), and the sign-off command has not yet read its result. Its setup
   step swaps threshold voltages only, and one `func` endpoint at SS was
-  left at -18.7 ps by the stage's own timing. The partial detailed route
+  left at -17.4 ps by the stage's own timing. The partial detailed route
   of its changes was tried only on the platform's example design before
   this run.
 - The macro offsets of the clock schedule (SS -70 ps, FF -20 ps) are not
