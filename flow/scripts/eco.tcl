@@ -25,7 +25,7 @@
 #     when ECO_HOLD_ITERATIONS is above zero);
 #  6. the new and reshaped cells legalized with every other cell locked;
 #  7. incremental global routing, and in a third session detailed routing
-#     of the nets left without wires, with every other wire kept.
+#     of the whole block from its guides.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -194,15 +194,13 @@ proc count_swaps {block before} {
 
 # ---------------------------------------------------------------- detailed route (third session)
 
-# The nets whose wires the repair, the legalization and the incremental
-# global route took off are routed with every other wire kept, in the
-# arguments of the stock detailed-route step, and the routed block is
-# written as 5_1_grt.odb, which the stock step of this folder then passes
-# on unrouted again (SKIP_DETAILED_ROUTE, config.mk). The stock router run
-# again over a block that is already routed stopped with broken
-# connectivity (DRT-0206) in a trial on the platform's example design, so
-# the block is routed here, in one session. Should the router stop, every
-# signal wire is taken off and the whole block is routed from the guides.
+# Every signal wire is taken off and the whole block is routed again from
+# the guides of the incremental global route, in the arguments of the stock
+# detailed-route step. The routed block is written as 5_1_grt.odb, which the
+# stock step of this folder passes on (SKIP_DETAILED_ROUTE, config.mk).
+# Routing only the open nets does not work here: on run R15's block the
+# router's first pass rerouted every net that has a guide over the old
+# wires, and was at 2.19 million violations and 36.8 GB at 60% of that pass.
 if {$eco_part eq "route"} {
   log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
   set block [ord::get_db_block]
@@ -217,18 +215,17 @@ if {$eco_part eq "route"} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set arguments [concat -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log $arguments -verbose 1 -drc_report_iter_step 5]
-  if {[catch {log_cmd detailed_route {*}$arguments} message]} {
-    utl::warn FLW 967 "Detailed route of the open nets stopped ($message); every signal wire is taken off and the block is routed again"
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    utl::info FLW 968 "Signal wires taken off: $destroyed"
-    log_cmd detailed_route {*}$arguments
   }
+  utl::info FLW 968 "Signal wires taken off: $destroyed"
+  log_cmd detailed_route {*}$arguments
+
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
   if {![design_is_routed]} {
     utl::error FLW 969 "The ECO's detailed route left unrouted nets"
@@ -572,7 +569,7 @@ foreach net $clock_nets {
 # ---------------------------------------------------------------- global route
 
 # The repair, the legalization and the incremental global route take the
-# wires off the nets that they change; the third session routes them.
+# wires off the nets that they change; the third session routes the block.
 set touched {}
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
