@@ -34,3 +34,4 @@ include scripts/handoff.mk
 include scripts/gate_checks.mk
 include scripts/layout_checks.mk
 include scripts/shift_cuts.mk
+include scripts/odd_services.mk
