@@ -150,10 +150,11 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    edge, so the credit sum could count   edge and subtracted one edge    credit grants, ``gap``,
                    one grant twice and miss the next.    later. The specification lists  ``workload``)
                                                          both takes of the credit edge.
-   C2    major     The sweep's stall at the wrap of an   The announce and the add are    not run: the block is
-                   odd ``SERVICES`` could separate the   always one edge apart. A stall  built with ``SERVICES``
-                   announce from its add.                leaves a cycle without an       192 and no bench build
-                                                         announce.                       uses an odd value (open)
+   C2    major     The sweep's stall at the wrap of an   The announce and the add are    ``make bench-odd``
+                   odd ``SERVICES`` could separate the   always one edge apart. A stall  (``SERVICES`` 193, bound
+                   announce from its add.                leaves a cycle without an       checker, 44 runs, 14
+                                                         announce.                       stalls at the wrap);
+                                                                                         ``make bench-odd-bad``
    C3    major     A service that lost its frame on the  The select and take are         bench ``gap`` (credit
                    credit edge and regained one could    registered as zero without a    held at zero over a gap)
                    keep stale credit.                    frame, and the write clears

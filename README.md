@@ -98,8 +98,9 @@ Other known weaknesses:
   (specification, section 4.2). Its mutant survives the sign-off mutant
   check, which runs no unit testbench on a mutant; the picker's unit
   testbench catches it.
-- No bench build uses an odd `SERVICES`, so the sweep stall at the wrap is
-  not simulated (review row C2).
+- Only `make bench-odd` builds the bench with an odd `SERVICES` (193),
+  outside the sign-off command, and its stalls at the wrap come from the
+  seeded `bank_collide` runs alone (review row C2).
 - The hand-off timing models carry no derate, and their earliest
   clock-to-output is 12.5 to 33.5 ps later than the block's (integration
   datasheet, hold budget).
@@ -167,7 +168,8 @@ takes hours and runs outside CI. Other targets are `make bench`,
 `make model`, `make place`, `make cts` (the tree, then hold repair in the
 shift mode), `make grt`, `make route`, `make eco` (the ECO stage on the
 routed block, to its GDS), `make final`, `make views`,
-`make read-back`, `make read-back-bad`, `make early`, `make scan-shift`,
+`make read-back`, `make read-back-bad`, `make bench-odd`,
+`make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
 `make shift-cuts`.
 `scripts/setup_classes.tcl` classes the failing setup endpoints of a routed
