@@ -33,10 +33,9 @@ for each cluster of its sinks, which keeps the clock pins under sign-off's
 ====================
 
 An offset is the clock arrival at a pin minus the mean arrival at the
-``core_clk`` flip-flops without an offset, at one corner. An offset made of
-skipped buffer stages shrinks with the stages at FF, while the wire from the
-trunk node to the macro keeps its delay, so the schedule gives a value for
-each corner. The schedule has one entry, which is also held in the flow as
+``core_clk`` flip-flops without an offset, at one corner. The macro branches
+and the register tree scale differently between corners, so the schedule
+gives a value for each corner. The schedule has one entry, which is also held in the flow as
 ``flow/clock_schedule.tcl``.
 
 .. table:: Scheduled offsets
@@ -44,21 +43,38 @@ each corner. The schedule has one entry, which is also held in the flow as
    ============  ===============================  ======  ======  =========
    Group         Pins                             SS      FF      Tolerance
    ============  ===============================  ======  ======  =========
-   macro_clocks  clock pins of all 17 macros      -70 ps  -20 ps  20 ps
+   macro_clocks  clock pins of all 17 macros      -30 ps  -50 ps  20 ps
                  (``clk``, ``wclk``, ``rclk``)
    ============  ===============================  ======  ======  =========
 
-The macros need 50 ps of hold on every input at every corner. At FF the
-registers that drive the macro inputs have a clock-to-output of about 30 ps,
-so a macro clock 20 ps ahead of them covers that hold without hold buffers.
-Run R10, with the macros about 0 ps from the registers at FF, missed hold at
-one bank's write data by 5.6 ps. At SS the 70 ps of the plan give the bank
-access and the bank select that follows it more time. The data paths into the
-macros lose that time in turn: their worst setup slack in run R10 was
-113 ps at SS (the adjustment RAM's write data) with an offset of about -20 ps.
-The FF value was lowered from the plan's single -70 ps because the branch
-built for -70 ps at SS gave -7 to -37 ps at FF (flow estimate before routing,
-run R11).
+The offsets follow from the macro paths of the final block of run R15
+(after its ECO stage), timed with OpenRCX parasitics in ``func`` at the
+offsets that its tree achieved, as given in the table below.
+The hold of the macro inputs at FF binds. There the worst input (the write
+data of bank 6) keeps +5.9 ps, so a later macro clock at FF would need hold
+buffers at the bank inputs. At SS the paths into the macros keep +55.6 ps
+of setup and the paths out of them +301.9 ps, so an offset beyond -30 ps
+gains the bank reads nothing and costs the bank writes that much setup.
+
+.. table:: Worst macro paths of the final block of run R15
+
+   ==========================  ==========  ==========
+   Path                        SS          FF
+   ==========================  ==========  ==========
+   register to macro, setup    +55.6 ps    +471.1 ps
+   register to macro, hold     +71.4 ps    +5.9 ps
+   macro to register, setup    +301.9 ps   +557.3 ps
+   macro to register, hold     +104.5 ps   +126.0 ps
+   ==========================  ==========  ==========
+
+The offset is built by the tree step against its placement estimate at SS,
+and the routed wires to the macro buffers add 26 to 41 ps to that estimate
+(runs R12 and R15). The tree step therefore aims at -70 ps, the build value
+of the flow's schedule. The routed offsets were about 20 ps larger at FF
+than at SS in runs R12 and R15, although the plan expected the skipped
+buffer stages to shrink there. The first
+schedule (SS -70 ps, FF -20 ps) took the build value for the SS offset, and
+no routed block met it at either corner (runs R10, R12 and R15).
 
 No port register has an offset, and no offset exceeds 150 ps.
 

@@ -101,8 +101,8 @@ proc late_offset {pin} {
 
 # One delay cell per early macro and pass, ahead of its buffer so that the
 # macro pin keeps a sharp edge, until each is within half the tolerance of
-# its SS offset. The fast corner follows the buffer stages and
-# is measured by the clock check. The register files' two clock pins share
+# its build offset (clock_schedule.tcl). Both corners are measured by the
+# clock check on the routed block. The register files' two clock pins share
 # one net and move together.
 for {set pass 0} {$pass < 30} {incr pass} {
   set ::bwa_mean_late [flop_mean_arrival arrival_max_rise]
@@ -115,7 +115,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
     }
     lappend done $inst_name
     set pin [get_pins "$inst_name/$pin_name"]
-    if {[late_offset $pin] - [dict get $offset ss] > -$clock_schedule_tolerance / 2.0} {
+    if {[late_offset $pin] - [dict get $offset build] > -$clock_schedule_tolerance / 2.0} {
       continue
     }
     set buffer [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
