@@ -228,10 +228,54 @@ again repeat the above):
 Fifty-nine delay buffers in three rounds took hold at FF from +0.8 ps in
 ``func`` and -11.8 ps in ``shift`` (the nine ring output ports) to +5.1 ps
 in both, and cost no setup. The legalization and the incremental global
-route left 361 signal nets without wires for the third session, whose
-detailed route had started when this record was written. The figures
-above are the stage's estimates on extracted parasitics for the unchanged
-nets and placement estimates for the changed ones, before their routing.
+route left 361 signal nets without wires for the third session. The
+figures above are the stage's estimates on extracted parasitics for the
+unchanged nets and placement estimates for the changed ones, before their
+routing.
+
+Third session: the detailed route
+---------------------------------
+
+The third session first routed only the 361 open nets, with every other
+wire kept. The router's first pass did not keep them: it rerouted every net
+that had a guide over the old wires, and was stopped at 60% of that pass.
+
+.. code-block:: text
+
+   Base flow, first pass:      Completing 60% with 11651 violations.    elapsed time = 00:17:49, memory = 28620.96 (MB).
+   ECO, open nets only:        Completing 60% with 2187598 violations.  elapsed time = 00:20:11, memory = 36799.60 (MB).
+
+The trial on the platform's example design had passed because its full
+reroute is short and clean, so it did not show that the old wires were not
+kept. The session now takes every signal wire off (83,659 nets) and routes
+the whole block from the guides of the incremental global route
+(``68e1a5c``), as the base flow's route does. Its first start was killed by
+the kernel for memory in its third pass, when a CI dry run was started
+beside it. The second start routed with 0 violations in 1 h 48 min (33.1 GB
+peak, a CI dry run beside it for its first 35 minutes), and the stock fill,
+final report and GDS followed.
+
+Sign-off of the final block
+---------------------------
+
+``signoff run signoff/cashmere_bwa.toml --record`` on the final block:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 39 items passed
+         fail setup/func/SS: -0.024354 ns, u_picker.rd_slot[55]$_DFF_P_/QN to u_picker.grant_half$_DFF_P_/D; 1 of 22987 endpoints miss
+         fail pending/hold/func/FF, pending/hold/shift/FF, pending/output_hold/shift/FF: nothing fails under the pending row
+   OPEN  electrical   11 of 13 items passed (slew/func/SS, slew/shift/SS: 36 pins over, worst 0.4079 ns)
+   SIGNOFF FAIL cashmere_bwa (not signed off): 26 passed; failed: slack; open: electrical
+
+Own checks of the final block: clock check FAIL (insertion at SS 351.5 ps,
+macro offsets -65.2 to -77.9 ps at SS and -5.8 to -7.4 ps at FF, skew 48.9
+and 58.8 ps pass), cell shares PASS (hold buffers 1.51%, SLVT 12.98%),
+shift cuts PASS; the views read back with READ-BACK PASS. The macro offsets
+moved by about 40 ps in opposite directions at the two corners between the
+base route and the ECO's full reroute of the same tree; that is not yet
+explained, and the schedule change of ``469bf8b`` rests on the offsets
+before the reroute. The three stale pending rows are removed.
 
 
 Open

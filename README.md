@@ -12,7 +12,24 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-The design is **not signed off**. Run R12 (`runs/r12_grid_and_repair.rst`)
+The design is **not signed off**. The latest sign-off run read the final
+block of run R15 (`runs/r15_eco_routed.rst`): the routed tree of record R14
+through the post-route ECO stage of commit `68e1a5c`, with the clock
+schedule of `469bf8b`. `signoff run signoff/cashmere_bwa.toml --record`
+gave SIGNOFF FAIL with 26 checks passed: setup `func` at SS -24.4 ps on one
+endpoint (from -72.2 ps on 270 in run R12), no hold miss in either mode at
+any corner (so three pending rows were stale and are removed), and slew 36
+pins over at SS (worst 0.408 ns). Routing, DRC, LVS, IR, clocks, gate-level
+simulation, equivalence, power and the function checks passed. The own clock
+check on that block fails insertion at SS (351.5 ps against 350) and the
+macro offsets (-65.2 to -77.9 ps at SS, -5.8 to -7.4 ps at FF, against the
+new schedule of -30 and -50 ps); the offsets before the ECO's full reroute
+were -26.2 to -33.6 and -47.7 to -56.5 ps, and the cause of the change is
+not yet found. The hand-off views of this block were built and read back
+(READ-BACK PASS). The table below still gives run R12's figures where it
+names run R12.
+
+Earlier status: Run R12 (`runs/r12_grid_and_repair.rst`)
 took the RTL with the two-edge credit update through the flow of commit
 `8a598b5` to GDS, and the full sign-off run (`signoff run
 signoff/cashmere_bwa.toml --record`, both modes at SS, TT and FF) passed 24
