@@ -31,18 +31,25 @@ place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_func TIMING_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_shift TIMING_MODE=shift
 
-# CI goes on to detailed placement, because the early sign-off run and the
-# floorplan check read the legal placement.
+# CI goes on to detailed placement, because the floorplan check judges the
+# keep-outs on the legal placement.
+CI_ODB := $(FLOW_STAGE)/3_place.odb
+
 ci-flow:
-	$(ORFS) $(FLOW_STAGE)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_MODE=func
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_MODE=shift
+	$(ORFS) $(CI_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_MODE=func & func=$$!; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_MODE=shift & shift=$$!; \
+	wait $$func; func=$$?; wait $$shift; shift=$$?; test $$func -eq 0 -a $$shift -eq 0
+
+EARLY_ODB ?= $(FLOW_STAGE)/3_place.odb
 
 early:
-	signoff run $(CONFIG) --early $(FLOW_STAGE)/3_place.odb --out build/signoff/early
+	signoff run $(CONFIG) --early $(EARLY_ODB) --out build/signoff/early
+
+CHECK_ODB ?= $(FLOW_STAGE)/3_place.odb
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
 
 # ---------------------------------------------------------------- clock tree and routing
 

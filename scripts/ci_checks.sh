@@ -36,12 +36,27 @@ signoff run signoff/cashmere_bwa.toml --only lock,design,bench,mutants,coverage 
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
+echo "=== odd: make bench-odd (in the background)"
+make bench-odd > build/ci/odd.log 2>&1 &
+odd_pid=$!
+
 step flow      make ci-flow
-step early     make early
-step floorplan make check-floorplan
+
+# The early run and the floorplan check read the legal placement.
+echo "=== early, floorplan: make early, make check-floorplan (side by side)"
+make early > build/ci/early.log 2>&1 &
+early_pid=$!
+make check-floorplan > build/ci/floorplan.log 2>&1 &
+floorplan_pid=$!
+wait "$early_pid"
+report early $?
+wait "$floorplan_pid"
+report floorplan $?
 
 wait "$function_pid"
 report function $?
+wait "$odd_pid"
+report odd $?
 
 grep -h "^SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "$passed passed, $failed failed"

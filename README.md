@@ -172,8 +172,9 @@ make ci
 It runs the sign-off command's lock, design, bench (with the unit testbenches
 of the picker and the line receiver), mutants and coverage checks, and beside
 them the flow through detailed placement with its own checks of constraints,
-macros and supplies, the early sign-off run on the placed database, and the
-floorplan and scan check.
+macros and supplies, the early sign-off run on the placed database, the
+floorplan and scan check, and the bench at an odd `SERVICES` (`make
+bench-odd`).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC and clock schedule in
