@@ -9,7 +9,7 @@ Cashmere-BWA clock schedule
 multiplexer (``u_core_clk_mux``), which stands just inside the pin. Two trees
 leave the multiplexer output.
 
-* The register tree hangs from a placed trunk of LVT buffers along the north
+* The register tree hangs from a placed trunk of SLVT buffers along the north
   band with a tap at the head of each bank channel (specification, section
   9). Under each tap the flow's tree builder places ``BUFx12f`` buffers, with
   clock wires estimated as M5. It reaches every ``core_clk`` flip-flop and the
@@ -20,7 +20,7 @@ leave the multiplexer output.
   node, driven from the node's input, so that the node drives its taps
   alone. The branch skips the tap, the tap's balance cells and the tap's own
   tree, so every macro is early by construction. Delay cells ahead of the
-  macro buffer then bring each macro to its SS offset.
+  macro buffer then bring each macro near the build value of its group.
 * The balance and offset delay cells are SLVT ``BUFx2``, as the tree buffers
   are SLVT, so that a delay step scales with the tree between corners.
 
@@ -33,50 +33,77 @@ for each cluster of its sinks, which keeps the clock pins under sign-off's
 ====================
 
 An offset is the clock arrival at a pin minus the mean arrival at the
-``core_clk`` flip-flops without an offset, at one corner. The macro branches
-and the register tree scale differently between corners, so the schedule
-gives a value for each corner. The schedule has one entry, which is also held in the flow as
+``core_clk`` flip-flops without an offset, at one corner, taken for the
+early and the late arrivals alike. The schedule groups the macros by the
+trunk nodes that feed them (the west node, the two centre nodes and the
+east node), because the offset of a branch follows the place of its node
+along the trunk. The same values are held in the flow as
 ``flow/clock_schedule.tcl``.
 
 .. table:: Scheduled offsets
 
-   ============  ===============================  ======  ======  =========
-   Group         Pins                             SS      FF      Tolerance
-   ============  ===============================  ======  ======  =========
-   macro_clocks  clock pins of all 17 macros      -30 ps  -50 ps  20 ps
-                 (``clk``, ``wclk``, ``rclk``)
-   ============  ===============================  ======  ======  =========
+   ==============  ====================================  ======  ======  =========
+   Group           Macros (clock pins)                   SS      FF      Tolerance
+   ==============  ====================================  ======  ======  =========
+   macro_west      banks 0 to 3, both count-loop         -59 ps  -25 ps  20 ps
+                   register files
+   macro_center    banks 4 to 7                          -65 ps  -48 ps  20 ps
+   macro_east      banks 8 to 11, the adjustment RAM,    -49 ps  -19 ps  20 ps
+                   both sweep register files
+   ==============  ====================================  ======  ======  =========
 
-The offsets follow from the macro paths of the final block of run R15
-(after its ECO stage), timed with OpenRCX parasitics in ``func`` at the
-offsets that its tree achieved, as given in the table below.
-The hold of the macro inputs at FF binds. There the worst input (the write
-data of bank 6) keeps +5.9 ps, so a later macro clock at FF would need hold
-buffers at the bank inputs. At SS the paths into the macros keep +55.6 ps
-of setup and the paths out of them +301.9 ps, so an offset beyond -30 ps
-gains the bank reads nothing and costs the bank writes that much setup.
+Every macro is early by construction, since its branch skips the tap, the
+tap's balance cells and the tap's tree. The branches of the west and east
+groups carry long wires from their feed buffers (the east group's last
+trunk segment alone takes 48 ps at both corners), and a wire's delay does
+not scale between corners as a cell's does. Their offsets therefore shrink
+from SS to FF far more than those of the centre group, whose branches are
+short and carry three offset delay cells each. One offset for all 17 macros
+cannot hold at both corners: on the final block of run R15 the macro
+offsets spread from -77.9 to -32.9 ps at SS and from -56.7 to -5.8 ps at
+FF, a spread of 51 ps at FF against the 40 ps that one tolerance band
+allows. The tree step still aims every branch at one build value of
+-70 ps against its placement estimate at SS.
 
-.. table:: Worst macro paths of the final block of run R15
+The schedule is set at the offsets that this construction gives, because
+the macro paths hold at them with margin. The worst paths of each group on
+the final block of run R15 (own clock check, OpenRCX parasitics, ``func``)
+are given below. The register file reads of the west and east groups and
+the adjustment RAM's address bind setup at SS, and the bank write data bind
+hold at FF. A later macro clock at FF would need hold delay on the bank
+write data, and an earlier one at SS would take the same amount from the
+addresses into the register files.
 
-   ==========================  ==========  ==========
-   Path                        SS          FF
-   ==========================  ==========  ==========
-   register to macro, setup    +55.6 ps    +471.1 ps
-   register to macro, hold     +71.4 ps    +5.9 ps
-   macro to register, setup    +301.9 ps   +557.3 ps
-   macro to register, hold     +104.5 ps   +126.0 ps
-   ==========================  ==========  ==========
+.. table:: Worst macro paths by group, final block of run R15 (slack)
 
-The offset is built by the tree step against its placement estimate at SS,
-and the routed wires to the macro buffers add 26 to 41 ps to that estimate
-(runs R12 and R15). The tree step therefore aims at -70 ps, the build value
-of the flow's schedule. The routed offsets were about 20 ps larger at FF
-than at SS in runs R12 and R15, although the plan expected the skipped
-buffer stages to shrink there. The first
-schedule (SS -70 ps, FF -20 ps) took the build value for the SS offset, and
-no routed block met it at either corner (runs R10, R12 and R15).
+   ==============  ==========================  ========  ========
+   Group           Path                        SS        FF
+   ==============  ==========================  ========  ========
+   macro_west      register to macro, setup    +55.6 ps  +471.1 ps
+   macro_west      register to macro, hold     +88.6 ps  +16.3 ps
+   macro_west      macro to register, setup    +355.7 ps +578.6 ps
+   macro_west      macro to register, hold     +164.4 ps +166.2 ps
+   macro_center    register to macro, setup    +574.7 ps +813.9 ps
+   macro_center    register to macro, hold     +71.4 ps  +5.9 ps
+   macro_center    macro to register, setup    +368.0 ps +608.9 ps
+   macro_center    macro to register, hold     +224.0 ps +197.4 ps
+   macro_east      register to macro, setup    +56.3 ps  +501.9 ps
+   macro_east      register to macro, hold     +88.9 ps  +9.5 ps
+   macro_east      macro to register, setup    +301.9 ps +557.3 ps
+   macro_east      macro to register, hold     +104.5 ps +126.0 ps
+   ==============  ==========================  ========  ========
 
-No port register has an offset, and no offset exceeds 150 ps.
+The macro timing views are typical-only, so the macro path slacks at SS
+and FF are estimates. No port register has an offset, and no offset
+exceeds 150 ps.
+
+Earlier schedules had one group. The first (SS -70 ps, FF -20 ps) and the
+second (SS -30 ps, FF -50 ps) were each missed at both corners by the macros
+furthest from their values (runs R10, R12 and R15), and the record of run
+R15 read those furthest pins as a shift of all macros between the base
+route and the ECO route. The clock check on both routed blocks shows no
+such shift: the furthest pin moved by 0.3 ps at SS and by 7.1 ps at FF
+(bank 11, whose branch wire the ECO route laid again).
 
 3. Targets and checks
 =====================

@@ -77,6 +77,7 @@ set tolerance       [setting OFFSET_TOLERANCE_PS $clock_schedule_tolerance]
 
 # A single corner, so that every arrival below belongs to it.
 suppress_message STA 1212
+suppress_message STA 1010
 foreach library $libraries {
   read_liberty $library
 }
@@ -202,19 +203,32 @@ proc extreme_pin {times side order} {
   return [list $name $best]
 }
 
+# Every clock pin of a scheduled master belongs to exactly one group.
 set scheduled {}
+set scheduled_names {}
+set masters_seen {}
+set clock_pin_names {}
 foreach entry $clock_schedule {
-  lassign $entry group masters pin_names offset
+  lassign $entry group masters pin_names offset instances
   set pins {}
   foreach master $masters {
     foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      if {![clock_schedule_member $entry [get_full_name $cell]]} {
+        continue
+      }
       foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin lib_pin_name] in $pin_names} {
+          if {[dict exists $scheduled_names [get_full_name $pin]]} {
+            stop "[get_full_name $pin] is in groups [dict get $scheduled_names [get_full_name $pin]] and $group"
+          }
+          dict set scheduled_names [get_full_name $pin] $group
           lappend pins $pin
         }
       }
     }
+    lappend masters_seen $master
   }
+  lappend clock_pin_names {*}$pin_names
   if {![llength $pins]} {
     stop "group $group matches no pin"
   }
@@ -223,11 +237,13 @@ foreach entry $clock_schedule {
   }
   dict set scheduled $group [list [dict get $offset $corner] $pins]
 }
-
-set scheduled_names {}
-dict for {group data} $scheduled {
-  foreach pin [lindex $data 1] {
-    dict set scheduled_names [get_full_name $pin] $group
+foreach master [lsort -unique $masters_seen] {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $clock_pin_names && ![dict exists $scheduled_names [get_full_name $pin]]} {
+        stop "clock pin [get_full_name $pin] is in no schedule group"
+      }
+    }
   }
 }
 
@@ -235,6 +251,7 @@ dict for {group data} $scheduled {
 
 set failures 0
 set notes {}
+set pin_offsets {}
 set rule [string repeat = 78]
 
 proc row {item sinks early late limit verdict} {
@@ -306,6 +323,13 @@ foreach clock $clocks {
         dict set furthest $side $worst
         lappend notes "$group $side offset furthest from $offset at $worst_pin"
       }
+      # Every pin's offsets, for the record
+      set early_reference [mean [side_values $plain early]]
+      set late_reference  [mean [side_values $plain late]]
+      dict for {pin pair} $times {
+        lappend ::pin_offsets [format "%-14s %-48s %8.1f %8.1f" $group $pin \
+          [expr {[lindex $pair 0] - $early_reference}] [expr {[lindex $pair 1] - $late_reference}]]
+      }
       set deviation [tcl::mathfunc::max {*}[lmap value [dict values $furthest] {expr {abs($value - $offset)}}]]
       set verdict [expr {$deviation <= $tolerance ? "PASS" : "FAIL"}]
       set limit "[expr {$offset - $tolerance}]..[expr {$offset + $tolerance}]"
@@ -342,6 +366,49 @@ foreach clock $clocks {
 puts $rule
 foreach note $notes {
   puts $note
+}
+puts $rule
+puts "Offset of each scheduled pin, early and late, in ps"
+foreach line [lsort -real -index 3 $::pin_offsets] {
+  puts $line
+}
+
+# ---------------------------------------------------------------- macro paths
+
+# The worst paths into and out of each group's macros, which give the
+# schedule its reasons. Printed for the record only.
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return [list "-" "none"]
+  }
+  set path [lindex $paths 0]
+  return [list [ps [get_property $path slack]] \
+    "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"]
+}
+
+if {$mode eq "func"} {
+  puts "Worst macro paths by group, slack in ps"
+  puts [format "%-14s %-22s %8s  %s" Group Path Slack "Start and end"]
+  dict for {group data} $scheduled {
+    set cells [lsort -unique [lmap pin [lindex $data 1] {get_cells -of_objects $pin}]]
+    set clock_names [lsort -unique [lmap pin [lindex $data 1] {get_property $pin lib_pin_name}]]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni $clock_names} {
+        lappend inputs $pin
+      }
+    }
+    foreach {label check arguments} [list \
+        "register to macro" setup [list -path_delay max -to $inputs] \
+        "register to macro" hold  [list -path_delay min -to $inputs] \
+        "macro to register" setup [list -path_delay max -from $cells] \
+        "macro to register" hold  [list -path_delay min -from $cells]] {
+      lassign [worst_slack {*}$arguments] slack ends
+      puts [format "%-14s %-22s %8s  %s" $group "$label $check" $slack $ends]
+    }
+  }
+  puts $rule
 }
 
 # ---------------------------------------------------------------- stages

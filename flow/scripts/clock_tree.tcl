@@ -50,20 +50,31 @@ foreach inst $roots {
 source $::env(BWA_FLOW)/clock_schedule.tcl
 
 set ::bwa_macro_clocks {}
-foreach entry $clock_schedule {
-  lassign $entry group masters pin_names offset
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+foreach inst [$block getInsts] {
+  set entries {}
+  foreach entry $clock_schedule {
+    if {[lsearch -exact [lindex $entry 1] [[$inst getMaster] getName]] >= 0
+        && [clock_schedule_member $entry [$inst getName]]} {
+      lappend entries $entry
+    }
+  }
+  if {![llength $entries]} {
+    if {[[$inst getMaster] isBlock]} {
+      utl::error FLW 918 "Macro [$inst getName] is in no clock schedule group"
+    }
+    continue
+  }
+  if {[llength $entries] > 1} {
+    utl::error FLW 919 "Macro [$inst getName] is in [llength $entries] clock schedule groups"
+  }
+  lassign [lindex $entries 0] group masters pin_names offset
+  foreach pin_name $pin_names {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
       continue
     }
-    foreach pin_name $pin_names {
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      lappend ::bwa_macro_clocks [list $group [$inst getName] $pin_name $offset [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
+    lappend ::bwa_macro_clocks [list $group [$inst getName] $pin_name $offset [[$iterm getNet] getName]]
+    $iterm disconnect
   }
 }
 utl::info FLW 910 "[llength $::bwa_macro_clocks] macro clock pins taken off the tree"
