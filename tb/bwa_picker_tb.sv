@@ -141,6 +141,7 @@ module bwa_picker_tb;
 
   // case counts
   int seen_critical_contested = 0;
+  int seen_critical_decides   = 0;
   int seen_skip               = 0;
   int seen_saturate           = 0;
   int seen_clear_lost         = 0;
@@ -217,6 +218,9 @@ module bwa_picker_tb;
     bit old_taken  [SERVICES];
     int best;
     int chosen;
+    int plain_best;
+    int plain_chosen;
+    int plain_class;
     int candidates;
     int urgent_count;
     int n;
@@ -253,6 +257,20 @@ module bwa_picker_tb;
       fail("bench: the first grant after reset has more than one candidate");
     if (best == CRITICAL && urgent_count > 1)
       seen_critical_contested++;
+
+    // the same search with the critical class folded into the urgent one
+    plain_best   = NONE;
+    plain_chosen = -1;
+    for (int k = 1; k <= SERVICES; k++) begin
+      n           = (m_last < 0) ? k - 1 : (m_last + k) % SERVICES;
+      plain_class = (classes[n] == CRITICAL) ? URGENT : classes[n];
+      if (plain_class > plain_best) begin
+        plain_best   = plain_class;
+        plain_chosen = n;
+      end
+    end
+    if (plain_chosen != chosen)
+      seen_critical_decides++;
 
     // grant register
     m_grant_valid  = best != NONE;
@@ -547,9 +565,15 @@ module bwa_picker_tb;
   // Reader overtaken by its writer in the same slot (4.2): the critical
   // reader takes every grant ahead of an urgent service until it leaves
   // the slot, whatever the round-robin pointer.
+  //
+  // Both services stay urgent for the whole window and the reader holds the
+  // last grant, so without the critical class the pointer would pass every
+  // grant of the window to the competitor. The case checks that this holds
+  // on each edge, so that a reader granted as merely urgent cannot pass.
   task automatic critical_case(input int reader, input int other, input int pointer);
     int total;
     int left;
+    int decides;
 
     // one unstarted frame each, no credit
     reset_design();
@@ -569,8 +593,9 @@ module bwa_picker_tb;
     // An urgent competitor. Its second frame completes while it waits, so
     // both its slots hold unstarted frames and its target slot is busy.
     accept(other);
-    left  = m_rd_left[reader];
-    total = dut_grants[reader];
+    left    = m_rd_left[reader];
+    total   = dut_grants[reader];
+    decides = seen_critical_decides;
     steps(2);
     complete(other, MAX_COUNT);
     next_check_service = other;
@@ -581,6 +606,9 @@ module bwa_picker_tb;
     steps(left - 4);
     expect_count($sformatf("grants of critical service %0d against urgent service %0d", reader, other),
                  dut_grants[reader] - total, left);
+    if (seen_critical_decides - decides != left)
+      fail($sformatf("bench: the critical class of service %0d decided %0d of %0d grants against service %0d",
+                     reader, seen_critical_decides - decides, left, other));
 
     // drain both, with the pointer left anywhere
     steps(60);
@@ -611,6 +639,7 @@ module bwa_picker_tb;
     critical_skip(64, 65);
     critical_skip(130, 18);
     expect_seen("critical grant against an urgent request", seen_critical_contested);
+    expect_seen("grant decided by the critical class", seen_critical_decides);
     expect_seen("bank skip", seen_skip);
     expect_seen("busy target slot", seen_busy);
   endtask
@@ -802,6 +831,7 @@ module bwa_picker_tb;
     expect_seen("busy target slot", seen_busy);
     expect_seen("fill query", seen_fill);
     expect_seen("critical grant against an urgent request", seen_critical_contested);
+    expect_seen("grant decided by the critical class", seen_critical_decides);
   endtask
 
   // ==========================================================================
