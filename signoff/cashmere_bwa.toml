@@ -113,7 +113,10 @@ sources.VSS = [
 # ---------------------------------------------------------------- unit benches
 
 # The critical class and the slot-full drop cannot be reached from the ports,
-# so the picker and the line receiver have benches of their own.
+# so the picker and the line receiver have benches of their own. The mutant
+# check builds these benches from the unmutated sources (it mutates the top
+# alone), so they catch none of its mutants; the picker bench fails on the
+# critical-class survivor when that change is made to its source by hand.
 [[extra_bench]]
 top      = "bwa_picker_tb"
 files    = ["tb/bwa_picker_tb.sv"]

@@ -5,10 +5,14 @@
 # Run through the ORFS 'run' target (eco.mk) on a copy of the routed block,
 # 5_route_pre_eco.odb, in a results folder of its own. It writes 5_1_grt.odb
 # and 5_1_grt.sdc there, for the stock fill and final steps.
-# Three sessions: the first (steps 1 to 3) extracts and swaps, writes
+# Five sessions: the first (steps 1 to 3) extracts and swaps, writes
 # 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
 # the same extraction again and writes 5_0_eco_repair.odb for the third,
-# the detailed route (step 7). Swaps made outside a repair command leave the
+# the detailed route (step 7). The fourth extracts the routed block and
+# repairs setup with a partial route (step 8, eco_fix.tcl), and the fifth
+# extracts again and trims by threshold-voltage swaps alone (step 9,
+# eco_swap.tcl).
+# Swaps made outside a repair command leave the
 # parasitics estimator with nets marked stale, and repair_design then stops
 # with EST-0104 (inconsistent parasitics state), as it did in a trial of this
 # stage on a global-route database; a threshold-voltage swap moves no wire,
@@ -25,7 +29,12 @@
 #     when ECO_HOLD_ITERATIONS is above zero);
 #  6. the new and reshaped cells legalized with every other cell locked;
 #  7. incremental global routing, and in a third session detailed routing
-#     of the whole block from its guides.
+#     of the whole block from its guides;
+#  8. setup on the extraction of the new routes, since they move timing
+#     away from the second session's estimate (run R15: setup at SS from
+#     -17.4 to -24.4 ps, 36 slew misses at SS where the estimate saw one),
+#     with only the changed nets routed again;
+#  9. slew, setup and hold by swaps between flavours of one footprint.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -44,8 +53,8 @@ set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
 set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
-if {$eco_part ni {setup repair route}} {
-  error "eco.tcl: ECO_PART must be setup, repair or route, got '$eco_part'"
+if {$eco_part ni {setup repair route fix swap}} {
+  error "eco.tcl: ECO_PART must be setup, repair, route, fix or swap, got '$eco_part'"
 }
 
 # Starts the next session on this script, with its output in this log
@@ -201,9 +210,8 @@ proc count_swaps {block before} {
 # Routing only the open nets does not work here: on run R15's block the
 # router's first pass rerouted every net that has a guide over the old
 # wires, and was at 2.19 million violations and 36.8 GB at 60% of that pass.
-if {$eco_part eq "route"} {
-  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
-  set block [ord::get_db_block]
+# The arguments of the stock detailed-route step
+proc route_arguments {report} {
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -213,8 +221,14 @@ if {$eco_part eq "route"} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set arguments [concat -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  return [concat -output_drc $::env(REPORTS_DIR)/$report \
     -output_maze $::env(RESULTS_DIR)/maze.log $arguments -verbose 1 -drc_report_iter_step 5]
+}
+
+if {$eco_part eq "route"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
+  set block [ord::get_db_block]
+  set arguments [route_arguments 5_route_drc.rpt]
 
   set destroyed 0
   foreach net [$block getNets] {
@@ -230,8 +244,9 @@ if {$eco_part eq "route"} {
   if {![design_is_routed]} {
     utl::error FLW 969 "The ECO's detailed route left unrouted nets"
   }
-  log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_1_grt.odb"
+  log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
+  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; fix session started"
+  next_session fix
   exit
 }
 
@@ -242,6 +257,10 @@ foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
 }
 if {$eco_part eq "setup"} {
   log_cmd read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+} elseif {$eco_part eq "fix"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
+} elseif {$eco_part eq "swap"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_fixed.odb
 } else {
   log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_setup.odb
 }
@@ -250,16 +269,17 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------- parasitics and modes
 
 # Via resistances as the sign-off extraction sets them, in ohms a cut
-if {$eco_part eq "setup"} {
+set spef_file [dict get {setup eco_extracted.spef repair eco_extracted.spef fix eco_routed.spef swap eco_fixed.spef} $eco_part]
+if {$eco_part in {setup fix swap}} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [$tech findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $::env(RESULTS_DIR)/eco_extracted.spef
+  log_cmd write_spef $::env(RESULTS_DIR)/$spef_file
 }
-log_cmd read_spef -name extracted $::env(RESULTS_DIR)/eco_extracted.spef
+log_cmd read_spef -name extracted $::env(RESULTS_DIR)/$spef_file
 
 # Both modes stay loaded in their flow form, a scene for each corner, so that
 # every repair below sees setup and hold in func and shift at SS and FF. The
@@ -379,6 +399,11 @@ if {$eco_part eq "setup"} {
 
   utl::info FLW 964 "Setup step written: $::env(RESULTS_DIR)/5_0_eco_setup.odb; repair session started"
   next_session repair
+  exit
+}
+
+if {$eco_part in {fix swap}} {
+  source [file join [file dirname [file normalize [info script]]] eco_$eco_part.tcl]
   exit
 }
 
