@@ -28,7 +28,39 @@ The parameter ``SERVICES`` sets the number of services, 256 planned and 192 to
 registers of the picker, the enable register and the sweep length follow
 ``SERVICES``. The initialization sweep always writes all 256 rows. The block
 is built with ``SERVICES`` at 192, the accepted value that comes nearest to
-the planned cell count (run record R1).
+the planned cell count of about 52,000 (run record R1).
+
+The final block of run R15, at ``SERVICES`` 192, holds 80,585 placed cells.
+Of these, 68,325 are logic cells other than buffers and ties, and 9,619 of
+those are registers. Its synthesis gave 74,951 cells. Synthesis at 192 was
+already about 37% above the plan (run record R1), and no function was cut or
+padded to move the count. The table below follows the count through the run
+records, with the cause of the growth that each record names.
+
+.. table:: Cell count at ``SERVICES`` 192 against the plan
+
+   =====================  ============  ======  ==========================================
+   Stage                  Cells         Record  Cause named in the record
+   =====================  ============  ======  ==========================================
+   plan                   about 52,000  R1
+   synthesis              71,123        R1      the picker's per-service state, which is
+                                                most of the block
+   detailed placement     73,645        R3      placed buffers, among them the buffer
+                                                tree of the write request's fanout
+   detailed placement     78,467        R5      setup repair after placement (7 buffers
+   with setup repair                            inserted, 5 removed, 223 cells resized)
+                                                on 71,953 synthesized cells. The record
+                                                does not split the rest of the growth.
+   routed                 80,622        R12     the SLVT clock trunk, taps, tree and
+                                                macro branches, the clock slew repair,
+                                                and 2,264 hold buffers (1,708 at the
+                                                tree step, 297 in shift, 259 at global
+                                                route)
+   final block            80,585        R15     2,162 hold buffers in all (215 of the
+                                                global-route repair, 59 delay buffers
+                                                of the ECO stage) and 62 slew buffers
+                                                of the ECO stage
+   =====================  ============  ======  ==========================================
 
 2. Frame and buffer format
 ==========================
@@ -629,6 +661,11 @@ pins, and the ring node, the crossing and the scan and reset control at the
 west end. The small macros stand flush with the north core edge. Signals use
 M1 to M7.
 
+The final block of run R15 keeps this outline (die 598.32 x 152.82 um, core
+594.00 x 148.50 um). Its standard cells take 10,438.8 um2 and its macros
+35,341.8 um2, a utilization of 52.2% with the macros, and no signal net is
+routed above M7.
+
 8. Power
 ========
 
@@ -683,18 +720,29 @@ so that the node drives its taps alone; each macro skips the tap and the
 tree below the tap and is early by construction. Delay cells ahead of the
 macro buffer set each macro's offset. Insertion delay must stay
 within 350 ps, and skew within 80 ps among flip-flops without a scheduled
-offset. The clock schedule has one entry: every macro clock pin 70 ps early
-at SS, which gives the access and bank-select path more time, and 20 ps
-early at FF, which with the registers' clock-to-output covers the 50 ps
-macro input hold. The offset is made of skipped buffer stages and shrinks
-with them at FF, so it is scheduled per corner. The schedule and its reasons
-are in the clock schedule document. ``ring_clk`` and ``test_clk`` get
+offset. The clock schedule groups the macros by the trunk node that feeds
+them, in three groups (``macro_west``, ``macro_center`` and
+``macro_east``), each with one offset at SS, one at FF and a tolerance of
+20 ps. The offset of a branch follows the place of its node along the trunk,
+and the long branch wires of the west and east groups shrink their offsets
+from SS to FF more than those of the centre group, so one offset for all
+macros cannot hold at both corners. The offsets are set where this
+construction puts the macros, at which the macro paths keep their setup and
+hold. The schedule and its reasons are in the clock schedule document,
+section 2. ``ring_clk`` and ``test_clk`` get
 ordinary trees from the tree builder. After the tree, each clock net with a
 sink slower than 60 ps at SS gets a buffer for each cluster of its sinks,
 because the tree builder has no slew target and sign-off allows 60 ps at TT.
 
 The plan put the trunk on M6 and M7. The global router takes clock nets on
 M4 to M7 as a whole, and no layer is fixed for the trunk nets alone.
+
+On the final block of run R15 the project's clock check measured the latest
+``core_clk`` sink at 351.5 ps at SS, 1.5 ps over the limit, and at 244.7 ps
+at FF. The skew among flip-flops without an offset was 48.9 ps at SS and
+58.8 ps at FF, and every macro clock pin lay within the tolerance of its
+group at both corners (an estimate, since the macro views are typical
+only).
 
 10. Test
 ========
