@@ -76,22 +76,22 @@ addresses into the register files.
 
 .. table:: Worst macro paths by group, final block of run R15 (slack)
 
-   ==============  ==========================  ========  ========
-   Group           Path                        SS        FF
-   ==============  ==========================  ========  ========
-   macro_west      register to macro, setup    +55.6 ps  +471.1 ps
-   macro_west      register to macro, hold     +88.6 ps  +16.3 ps
-   macro_west      macro to register, setup    +355.7 ps +578.6 ps
-   macro_west      macro to register, hold     +164.4 ps +166.2 ps
-   macro_center    register to macro, setup    +574.7 ps +813.9 ps
-   macro_center    register to macro, hold     +71.4 ps  +5.9 ps
-   macro_center    macro to register, setup    +368.0 ps +608.9 ps
-   macro_center    macro to register, hold     +224.0 ps +197.4 ps
-   macro_east      register to macro, setup    +56.3 ps  +501.9 ps
-   macro_east      register to macro, hold     +88.9 ps  +9.5 ps
-   macro_east      macro to register, setup    +301.9 ps +557.3 ps
-   macro_east      macro to register, hold     +104.5 ps +126.0 ps
-   ==============  ==========================  ========  ========
+   ==============  ==========================  ==========  ==========
+   Group           Path                        SS          FF
+   ==============  ==========================  ==========  ==========
+   macro_west      register to macro, setup    +55.6 ps    +471.1 ps
+   macro_west      register to macro, hold     +88.6 ps    +16.3 ps
+   macro_west      macro to register, setup    +355.7 ps   +578.6 ps
+   macro_west      macro to register, hold     +164.4 ps   +166.2 ps
+   macro_center    register to macro, setup    +574.7 ps   +813.9 ps
+   macro_center    register to macro, hold     +71.4 ps    +5.9 ps
+   macro_center    macro to register, setup    +368.0 ps   +608.9 ps
+   macro_center    macro to register, hold     +224.0 ps   +197.4 ps
+   macro_east      register to macro, setup    +56.3 ps    +501.9 ps
+   macro_east      register to macro, hold     +88.9 ps    +9.5 ps
+   macro_east      macro to register, setup    +301.9 ps   +557.3 ps
+   macro_east      macro to register, hold     +104.5 ps   +126.0 ps
+   ==============  ==========================  ==========  ==========
 
 The macro timing views are typical-only, so the macro path slacks at SS
 and FF are estimates. No port register has an offset, and no offset
