@@ -37,7 +37,7 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
   ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS)
 
-ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_fix.tcl flow/scripts/eco_swap.tcl
+ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 
 .PHONY: eco
 
@@ -61,5 +61,4 @@ $(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	$(ORFS_ECO) do-gds
 	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb \
 	  $(FINAL_STAGE)/5_0_eco_repair.odb $(FINAL_STAGE)/5_0_eco_routed.odb \
-	  $(FINAL_STAGE)/5_0_eco_fixed.odb $(FINAL_STAGE)/eco_extracted.spef \
-	  $(FINAL_STAGE)/eco_routed.spef $(FINAL_STAGE)/eco_fixed.spef
+	  $(FINAL_STAGE)/eco_extracted.spef $(FINAL_STAGE)/eco_routed.spef

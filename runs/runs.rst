@@ -41,7 +41,7 @@ views is an estimate.
          ECO stage of ``95d3fda``                   (stopped)
    R14   R13 placement, tree step     192       global route    --         --           --      0          --    placed           r14
          of ``7253ae0``
-   R15   R13 placement, flow of       192       ECO stage       --         --           --      0          --    routed           r15
+   R15   R13 placement, flow of       192       sign-off        -24.4      -0.02        +4.9    0          0     80,585 routed    r15
          ``47ad1d7``, ECO stage of
-         ``3714ac1``
+         ``68e1a5c``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -5,13 +5,11 @@
 # Run through the ORFS 'run' target (eco.mk) on a copy of the routed block,
 # 5_route_pre_eco.odb, in a results folder of its own. It writes 5_1_grt.odb
 # and 5_1_grt.sdc there, for the stock fill and final steps.
-# Five sessions: the first (steps 1 to 3) extracts and swaps, writes
+# Four sessions: the first (steps 1 to 3) extracts and swaps, writes
 # 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
 # the same extraction again and writes 5_0_eco_repair.odb for the third,
 # the detailed route (step 7). The fourth extracts the routed block and
-# repairs setup with a partial route (step 8, eco_fix.tcl), and the fifth
-# extracts again and trims by threshold-voltage swaps alone (step 9,
-# eco_swap.tcl).
+# trims it by threshold-voltage swaps alone (step 8, eco_swap.tcl).
 # Swaps made outside a repair command leave the
 # parasitics estimator with nets marked stale, and repair_design then stops
 # with EST-0104 (inconsistent parasitics state), as it did in a trial of this
@@ -30,11 +28,10 @@
 #  6. the new and reshaped cells legalized with every other cell locked;
 #  7. incremental global routing, and in a third session detailed routing
 #     of the whole block from its guides;
-#  8. setup on the extraction of the new routes, since they move timing
-#     away from the second session's estimate (run R15: setup at SS from
-#     -17.4 to -24.4 ps, 36 slew misses at SS where the estimate saw one),
-#     with only the changed nets routed again;
-#  9. slew, setup and hold by swaps between flavours of one footprint.
+#  8. slew, setup and hold on the extraction of the new routes, by swaps
+#     between flavours of one footprint, since the routes move timing away
+#     from the second session's estimate (run R15: setup at SS from -17.4
+#     to -24.4 ps, 36 slew misses at SS where the estimate saw one).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -53,8 +50,8 @@ set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
 set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
-if {$eco_part ni {setup repair route fix swap}} {
-  error "eco.tcl: ECO_PART must be setup, repair, route, fix or swap, got '$eco_part'"
+if {$eco_part ni {setup repair route swap}} {
+  error "eco.tcl: ECO_PART must be setup, repair, route or swap, got '$eco_part'"
 }
 
 # Starts the next session on this script, with its output in this log
@@ -245,8 +242,8 @@ if {$eco_part eq "route"} {
     utl::error FLW 969 "The ECO's detailed route left unrouted nets"
   }
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
-  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; fix session started"
-  next_session fix
+  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; swap session started"
+  next_session swap
   exit
 }
 
@@ -257,10 +254,8 @@ foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
 }
 if {$eco_part eq "setup"} {
   log_cmd read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
-} elseif {$eco_part eq "fix"} {
-  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
 } elseif {$eco_part eq "swap"} {
-  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_fixed.odb
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
 } else {
   log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_setup.odb
 }
@@ -269,8 +264,8 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------- parasitics and modes
 
 # Via resistances as the sign-off extraction sets them, in ohms a cut
-set spef_file [dict get {setup eco_extracted.spef repair eco_extracted.spef fix eco_routed.spef swap eco_fixed.spef} $eco_part]
-if {$eco_part in {setup fix swap}} {
+set spef_file [dict get {setup eco_extracted.spef repair eco_extracted.spef swap eco_routed.spef} $eco_part]
+if {$eco_part in {setup swap}} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [$tech findLayer $layer] setResistance $ohms
@@ -402,8 +397,8 @@ if {$eco_part eq "setup"} {
   exit
 }
 
-if {$eco_part in {fix swap}} {
-  source [file join [file dirname [file normalize [info script]]] eco_$eco_part.tcl]
+if {$eco_part eq "swap"} {
+  source [file join [file dirname [file normalize [info script]]] eco_swap.tcl]
   exit
 }
 

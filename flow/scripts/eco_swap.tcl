@@ -1,0 +1,250 @@
+# ============================================================================
+# eco_swap.tcl : threshold-voltage trim of the routed ECO block
+# ============================================================================
+
+# Fourth session of the ECO stage, sourced by eco.tcl once the block of its
+# detailed route (5_0_eco_routed.odb) is loaded and extracted by OpenRCX,
+# with func and shift at SS and FF as four scenes. Every change here is a
+# swap between the threshold-voltage flavours of one cell, which share their
+# outline, pins and metal (the footprint test of eco.tcl), so that no wire
+# moves and the extraction stays exact. It writes 5_1_grt.odb, which the
+# stock fill, final and GDS steps of the folder take.
+#
+#  1. slew: the driver of every net over its slew limit takes its SLVT
+#     flavour;
+#  2. setup: every LVT or RVT logic cell on the worst path to each failing
+#     endpoint at SS takes its SLVT flavour, in passes;
+#  3. hold: on the worst path to each endpoint short of hold at any corner,
+#     the logic cell with the most setup room takes a slower flavour.
+
+# Hold target and the setup room that a hold swap must leave, ps
+set swap_hold_target 3.0
+set swap_setup_room  25.0
+set swap_rounds      8
+
+set flavour_order {SL L R}
+
+proc flavour_of {name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+# The master of another flavour with the same footprint, or ""
+proc vt_twin {master flavour} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$flavour" twin] || $twin eq $name} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $twin]
+  if {$found eq "NULL" || [footprint $found] != [footprint $master]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $found
+}
+
+# The next slower flavour of a cell, or ""
+proc slower_twin {master} {
+  set index [lsearch $::flavour_order [flavour_of [$master getName]]]
+  if {$index < 0 || $index + 1 >= [llength $::flavour_order]} {
+    return ""
+  }
+  return [vt_twin $master [lindex $::flavour_order [expr {$index + 1}]]]
+}
+
+set swap_log {}
+proc swap_cell {inst master step} {
+  lappend ::swap_log [list $step [$inst getName] [[$inst getMaster] getName] [$master getName]]
+  $inst swapMaster $master
+}
+
+proc swaps_of {step} {
+  return [llength [lsearch -all -index 0 $::swap_log $step]]
+}
+
+# A timing path's cells that may change flavour: logic cells off the clock
+# network, neither sequential nor macros
+proc path_logic_cells {path} {
+  set cells [dict create]
+  foreach point [get_property $path points] {
+    if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $::clock_cell_set [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    if {![dict exists $cells $inst]} {
+      dict set cells $inst $cell
+    }
+  }
+  return $cells
+}
+
+# A pin by its full name; the name's brackets are escaped for the pattern
+proc pin_by_name {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+set clock_cell_set [dict create]
+foreach name $clock_cells {
+  dict set clock_cell_set $name 1
+}
+
+report_stage "routed"
+
+# ---------------------------------------------------------------- 1. slew
+
+# Pins over their slew limit in one scene
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != [regexp -all {\(VIOLATED\)} $text]} {
+    utl::error FLW 975 "Slew report of $scene unreadable"
+  }
+  return [lsort -unique $pins]
+}
+
+for {set round 0} {$round < $swap_rounds} {incr round} {
+  set drivers [dict create]
+  foreach scene {func_slow shift_slow func_fast shift_fast} {
+    foreach name [slew_violators $scene] {
+      set pin [pin_by_name $name]
+      if {$pin eq ""} {
+        utl::error FLW 982 "Slew violator $name not found"
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst ne "NULL" && ![dict exists $clock_cell_set [$inst getName]]} {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    set twin [vt_twin [$inst getMaster] SL]
+    if {$twin ne ""} {
+      swap_cell $inst $twin slew
+      incr swapped
+    } else {
+      utl::info FLW 983 "Slew round $round: driver $name ([[$inst getMaster] getName]) has no faster flavour"
+    }
+  }
+  utl::info FLW 976 "Slew round $round: [dict size $drivers] drivers of nets over the limit, $swapped to SLVT"
+  if {!$swapped} {
+    break
+  }
+}
+report_stage "slew"
+
+# ---------------------------------------------------------------- 2. setup
+
+lassign [slvt_count $block] slvt_cells core_cells
+set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
+for {set pass 0} {$pass < 2 * $setup_passes} {incr pass} {
+  set swapped 0
+  set count 0
+  foreach scene {func_slow shift_slow} {
+    set paths [find_timing_paths -path_delay max -scenes $scene \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+    incr count [llength $paths]
+    foreach path $paths {
+      foreach {inst cell} [path_logic_cells $path] {
+        if {$slvt_cells >= $slvt_bound} {
+          break
+        }
+        set twin [vt_twin [$inst getMaster] SL]
+        if {$twin ne ""} {
+          swap_cell $inst $twin setup
+          incr swapped
+          incr slvt_cells
+        }
+      }
+    }
+  }
+  utl::info FLW 977 [format "Setup pass %d: %d paths within %.0f ps, %d cells to SLVT, worst %.1f ps" \
+    $pass $count $setup_margin $swapped [expr {1e12 * [sta::worst_slack_scene func_slow max]}]]
+  if {!$swapped} {
+    break
+  }
+}
+report_stage "setup"
+
+# ---------------------------------------------------------------- 3. hold
+
+for {set round 0} {$round < $swap_rounds} {incr round} {
+  set short 0
+  set swapped 0
+  set seen [dict create]
+  foreach scene {func_fast shift_fast func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $swap_hold_target] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[dict exists $seen $endpoint]} {
+        continue
+      }
+      dict set seen $endpoint 1
+      incr short
+      # The cell with the most setup room, if it has enough
+      set best ""
+      set best_room $swap_setup_room
+      foreach {inst cell} [path_logic_cells $path] {
+        if {[slower_twin [$inst getMaster]] eq ""} {
+          continue
+        }
+        set room 1e9
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set slack [get_property $output slack_max]
+          if {[string is double -strict $slack]} {
+            set room [expr {min($room, $slack)}]
+          }
+        }
+        if {$room >= $best_room} {
+          set best $inst
+          set best_room $room
+        }
+      }
+      if {$best ne ""} {
+        swap_cell $best [slower_twin [$best getMaster]] hold
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 978 "Hold round $round: $short endpoints within $swap_hold_target ps of hold, $swapped cells to a slower flavour"
+  if {!$swapped} {
+    break
+  }
+}
+report_stage "hold"
+
+# ---------------------------------------------------------------- result
+
+utl::info FLW 979 "Swaps: [swaps_of slew] slew, [swaps_of setup] setup, [swaps_of hold] hold"
+set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+puts $list_file "# step instance from to (written by flow/scripts/eco_swap.tcl)"
+foreach row $swap_log {
+  puts $list_file $row
+}
+close $list_file
+
+log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
+utl::info FLW 981 "ECO block trimmed and written: $::env(RESULTS_DIR)/5_1_grt.odb"
