@@ -293,3 +293,17 @@ Open
 * Eight swap passes took about 23 minutes, of which the last seven gained
   9 ps on one endpoint.
 
+
+Correction (run R16)
+====================
+
+The macro offsets above are each the pin furthest from the schedule in
+force when the check ran, not the range of all 21 clock pins. The check on
+the base route read the first schedule (SS -70 ps) and the check on the
+final block read the second (SS -30 ps), so each named the other end of
+the same spread. Run with one schedule, both routed blocks give the same
+offsets within 0.3 ps at SS and 7.1 ps at FF (bank 11). The 21 pins spread
+from -77.9 to -32.9 ps at SS and from -56.7 to -5.8 ps at FF, counting
+early and late arrivals (record R16 and the clock schedule document,
+section 2). The reroute did not move the macros, and the statement above
+that it did is withdrawn.
