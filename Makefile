@@ -6,6 +6,39 @@ SHELL   := /bin/bash
 TOP     := cashmere_bwa
 CONFIG  := signoff/$(TOP).toml
 
+# ---------------------------------------------------------------- source dates
+
+# A fresh checkout gives every source a new date, and ORFS judges its stages
+# by dates. The goals that build flow results therefore run in a make of their
+# own, after the sources whose content matches the last build's record are
+# set back to their recorded dates (scripts/source_dates.py).
+DATED_GOALS := synth place ci-flow cts grt route eco final views signoff
+
+ifndef SOURCE_DATES_SET
+DATED_RUN := $(filter $(DATED_GOALS),$(MAKECMDGOALS))
+endif
+
+ifneq ($(DATED_RUN),)
+
+.PHONY: $(MAKECMDGOALS) source-dates
+
+$(MAKECMDGOALS): source-dates
+	@:
+
+# The dates are recorded even when the build fails: the record holds the
+# dates that the build folder was judged against, so a source changed since
+# its stage last finished stays newer than that stage's results. A make
+# killed before the record leaves none, and the next checkout then rebuilds
+# by its own dates.
+source-dates:
+	@python3 scripts/source_dates.py restore
+	@$(MAKE) --no-print-directory SOURCE_DATES_SET=1 $(MAKECMDGOALS); \
+	status=$$?; \
+	python3 scripts/source_dates.py record || status=1; \
+	exit $$status
+
+else
+
 .PHONY: ci bench model signoff
 
 # ---------------------------------------------------------------- continuous integration
@@ -35,3 +68,5 @@ include scripts/gate_checks.mk
 include scripts/layout_checks.mk
 include scripts/shift_cuts.mk
 include scripts/odd_services.mk
+
+endif
