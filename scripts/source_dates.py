@@ -59,7 +59,8 @@ def restore():
     try:
         os.remove(MANIFEST)
     except OSError as error:
-        say(f"{MANIFEST} cannot be removed ({error}); {FALLBACK}")
+        say(f"{MANIFEST} cannot be removed ({error}); the build stops, "
+            "since the record would no longer describe its results")
         return 1
     if recorded is None:
         return 0
@@ -68,10 +69,11 @@ def restore():
         files = tracked_files()
     except (OSError, subprocess.CalledProcessError) as error:
         say(f"tracked files cannot be listed ({error}); {FALLBACK}")
-        return 1
+        return 0
     missing = [path for path in files if path not in recorded]
     if missing:
-        say(f"{len(missing)} tracked files not in the record, first {missing[0]}; {FALLBACK}")
+        shown = " ".join(missing[:5]) + (" ..." if len(missing) > 5 else "")
+        say(f"not in the record: {shown}; {FALLBACK}")
         return 0
 
     changed = []
@@ -107,6 +109,7 @@ def record():
             digest = content_hash(path)
             files[path] = [digest, os.stat(full_path).st_mtime_ns]
 
+        os.makedirs(os.path.dirname(MANIFEST), exist_ok=True)
         partial = MANIFEST + ".partial"
         with open(partial, "w") as handle:
             json.dump({"files": files}, handle, indent=1, sort_keys=True)
