@@ -11,8 +11,11 @@ CONFIG  := signoff/$(TOP).toml
 # A fresh checkout gives every source a new date, and ORFS judges its stages
 # by dates. The goals that build flow results therefore run in a make of their
 # own, after the sources whose content matches the last build's record are
-# set back to their recorded dates (scripts/source_dates.py).
-DATED_GOALS := synth place ci-flow cts grt route eco final views signoff
+# set back to their recorded dates (scripts/source_dates.py). The odd-SERVICES
+# bench is among them, since it also keeps its build in build/ by date: a
+# goal that did not remove the record could leave results newer than the
+# record's dates yet built from other sources.
+DATED_GOALS := synth place ci-flow cts grt route eco final views signoff bench-odd bench-odd-bad
 
 ifndef SOURCE_DATES_SET
 DATED_RUN := $(filter $(DATED_GOALS),$(MAKECMDGOALS))

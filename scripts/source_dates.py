@@ -110,7 +110,7 @@ def record():
             files[path] = [digest, os.stat(full_path).st_mtime_ns]
 
         os.makedirs(os.path.dirname(MANIFEST), exist_ok=True)
-        partial = MANIFEST + ".partial"
+        partial = f"{MANIFEST}.{os.getpid()}"
         with open(partial, "w") as handle:
             json.dump({"files": files}, handle, indent=1, sort_keys=True)
         os.replace(partial, MANIFEST)

@@ -197,7 +197,8 @@ judge another database.
 
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
-`route`, `eco`, `final`, `views`, `signoff`) start by setting each tracked
+`route`, `eco`, `final`, `views`, `signoff`), and `bench-odd` and
+`bench-odd-bad`, whose bench build is also kept by date, start by setting each tracked
 source under `rtl/`, `flow/`, `scripts/` and `signoff/`, `design.json`,
 `Makefile` and the `.mk` files back to its date in
 `build/source_dates.json` when its content hash matches, and write that file
