@@ -198,11 +198,12 @@ judge another database.
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
 `route`, `eco`, `final`, `views`, `signoff`), and `bench-odd` and
-`bench-odd-bad`, whose bench build is also kept by date, start by setting each tracked
-source under `rtl/`, `flow/`, `scripts/` and `signoff/`, `design.json`,
-`Makefile` and the `.mk` files back to its date in
+`bench-odd-bad`, whose bench build is also kept by date, start by setting
+each tracked source under `rtl/`, `flow/`, `scripts/` and `signoff/`,
+`design.json`, `Makefile` and the `.mk` files back to its date in
 `build/source_dates.json` when its content hash matches, and write that file
 again when they end (`scripts/source_dates.py`). A fresh checkout of a built
 commit then rebuilds nothing, and a changed source keeps its new date. With
 no readable record, or a tracked source missing from it, nothing is set back
-and make prints why.
+and make prints why. Any other tool that writes into `build/flow` by hand
+must first remove `build/source_dates.json`.
