@@ -175,9 +175,10 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    takes and the clear.                  grant in one cycle.
    V1    minor     The critical term of the picker       None in the design: the class   picker testbench
                    stuck at 0 survived the mutant        is a margin. It is checked at   ``critical`` and
-                   check, because no port sequence       unit level.                     ``random``; the mutant
-                   raises the critical class                                             check runs no unit
-                   (specification, section 4.2).                                         testbench on a mutant
+                   check, because no port sequence       unit level, where each          ``random`` fail on the
+                   raises the critical class             critical case must be decided   change made by hand;
+                   (specification, section 4.2).         by the class.                   the mutant check
+                                                                                         mutates the top alone
                                                                                          (open)
    V2    minor     With the registered take stuck high,  Frames of a service at rate 0   bench ``burst``; picker
                    each credit lost one beat and an add  must wait two whole sweeps.     testbench ``credit``
