@@ -50,8 +50,8 @@ set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
 set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
-if {$eco_part ni {setup repair route swap}} {
-  error "eco.tcl: ECO_PART must be setup, repair, route or swap, got '$eco_part'"
+if {$eco_part ni {setup repair route swap apply}} {
+  error "eco.tcl: ECO_PART must be setup, repair, route, swap or apply, got '$eco_part'"
 }
 
 # Starts the next session on this script, with its output in this log
@@ -244,6 +244,36 @@ if {$eco_part eq "route"} {
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
   utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; swap session started"
   next_session swap
+  exit
+}
+
+# ---------------------------------------------------------------- swaps applied (fifth session)
+
+# The swap session's database carries its extraction, and a block written
+# from it lost wires: in run R16 the stock steps then streamed a GDS with 7
+# wires of the database missing and 35,464 V1 enclosure errors. The swaps
+# are therefore made again here on the routed block as the route wrote it.
+if {$eco_part eq "apply"} {
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
+  set block [ord::get_db_block]
+  set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt]
+  set applied 0
+  while {[gets $list_file line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line step name from to
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $to]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 989 "Swap $line does not match the routed block"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $list_file
+  utl::info FLW 990 "Swaps applied to the routed block: $applied"
+  log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
   exit
 }
 

@@ -7,8 +7,9 @@
 # with func and shift at SS and FF as four scenes. Every change here is a
 # swap between the threshold-voltage flavours of one cell, which share their
 # outline, pins and metal (the footprint test of eco.tcl), so that no wire
-# moves and the extraction stays exact. It writes 5_1_grt.odb, which the
-# stock fill, final and GDS steps of the folder take.
+# moves and the extraction stays exact. It lists the swaps in eco_swaps.txt,
+# and a session of eco.tcl makes them on the routed block and writes
+# 5_1_grt.odb, which the stock fill, final and GDS steps of the folder take.
 #
 #  1. slew: the driver of every net over its slew limit takes its SLVT
 #     flavour;
@@ -246,5 +247,5 @@ foreach row $swap_log {
 }
 close $list_file
 
-log_cmd write_db $::env(RESULTS_DIR)/5_1_grt.odb
-utl::info FLW 981 "ECO block trimmed and written: $::env(RESULTS_DIR)/5_1_grt.odb"
+utl::info FLW 981 "ECO swaps listed: $::env(RESULTS_DIR)/eco_swaps.txt; apply session started"
+next_session apply
