@@ -44,4 +44,7 @@ views is an estimate.
    R15   R13 placement, flow of       192       sign-off        -24.4      -0.02        +4.9    0          0     80,585 routed    r15
          ``47ad1d7``, ECO stage of
          ``68e1a5c``
+   R16   R15 routed ECO block, swap   192       sign-off        -11.3      -0.01        +4.9    0          0     80,585 routed    r16
+         session of ``c434f8a`` and
+         ``4e89e9c``
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======
