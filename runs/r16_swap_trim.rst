@@ -157,7 +157,45 @@ used, since they rest on the missing wires.
 Sign-off of the final block
 ===========================
 
-SIGNOFF_LINES
+``signoff run signoff/cashmere_bwa.toml --record`` on the final block (the
+swaps made on the routed block as the route wrote it), as far as it had
+run when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  crossings    6 of 6 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 336 s
+   PASS  grid         7 of 7 items passed, 370 s
+   PASS  bench        17 of 17 items passed, 382 s
+   PASS  coverage     3 of 3 items passed, 589 s
+   PASS  gatesim      24 of 24 items passed, 1419 s
+   PASS  lvs          7 of 7 items passed, 1423 s
+   OPEN  electrical   11 of 13 items passed, 1716 s
+   PASS  parasitics   3 of 3 items passed, 1719 s
+   OPEN  slack        35 of 36 items passed, 1727 s
+   PASS  macros       15 of 15 items passed, 1729 s
+   PASS  corners      11 of 11 items passed, 1731 s
+   PASS  power        4 of 4 items passed, 1778 s
+   PASS  ir           2 of 2 items passed, 2522 s
+   PASS  mutants      2 of 2 items passed, 2537 s
+   PASS  drc          3 of 3 items passed, 2538 s
+   PASS  rtl          6 of 6 items passed, 3013 s
+   OPEN  electrical   slew/func/SS and slew/shift/SS: 1 pin over, place21431/A 0.3248 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.01127 ns, u_picker.rd_slot[150] to u_picker.grant_half; 1 of 22987 endpoints
+
+Own checks of the final block: scan shift PASS (8 chains, 9,603 flops),
+four-state PASS, cell shares PASS (hold buffers 1.51%, SLVT 13.08%), shift
+cuts PASS, clock check FAIL on insertion at SS alone (351.5 ps; skew 48.9
+and 58.8 ps, every macro group within its offset at SS and FF). The views
+read back with READ-BACK PASS.
 
 Open
 ====

@@ -12,117 +12,95 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off run read the final
-block of run R15 (`runs/r15_eco_routed.rst`): the routed tree of record R14
-through the post-route ECO stage of commit `68e1a5c`, with the clock
-schedule of `469bf8b`. `signoff run signoff/cashmere_bwa.toml --record`
-gave SIGNOFF FAIL with 26 checks passed: setup `func` at SS -24.4 ps on one
-endpoint (from -72.2 ps on 270 in run R12), no hold miss in either mode at
-any corner (so three pending rows were stale and are removed), and slew 36
-pins over at SS (worst 0.408 ns). Routing, DRC, LVS, IR, clocks, gate-level
-simulation, equivalence, power and the function checks passed. The own clock
-check on that block fails insertion at SS (351.5 ps against 350) and the
-macro offsets (-65.2 to -77.9 ps at SS, -5.8 to -7.4 ps at FF, against the
-new schedule of -30 and -50 ps); the offsets before the ECO's full reroute
-were -26.2 to -33.6 and -47.7 to -56.5 ps, and the cause of the change is
-not yet found. The hand-off views of this block were built and read back
-(READ-BACK PASS). The table below still gives run R12's figures where it
-names run R12.
+The design is **not signed off**, and release 1.0 has not been made. The
+latest figures come from run R16 (`runs/r16_swap_trim.rst`): the routed
+ECO block of run R15 (`runs/r15_eco_routed.rst`) through the ECO stage's
+swap session (commits `c434f8a` and `4e89e9c`), the stock fill, final report and GDS,
+the hand-off views and `signoff run signoff/cashmere_bwa.toml --record`.
+R16_STATUS
 
-Earlier status: Run R12 (`runs/r12_grid_and_repair.rst`)
-took the RTL with the two-edge credit update through the flow of commit
-`8a598b5` to GDS, and the full sign-off run (`signoff run
-signoff/cashmere_bwa.toml --record`, both modes at SS, TT and FF) passed 24
-checks. It failed on slack and electrical, and on three pending rows left
-from run R10 that no longer had a miss under them (IR drop, port buffers and
-clock slew, which now pass). With those rows removed, `signoff run --only
-ir,clocks,electrical,slack` gives PASS on ir and clocks and OPEN on slack
-and electrical. Two of the project's own clock checks are open as well. Every miss is listed in `signoff/pending` with
-its figure and cause. Routing, DRC, LVS, IR drop, gate-level simulation,
-equivalence, power and the function checks pass. Figures come from the run
-named in each row, on the tree of the commit given in the run table
-(`runs/runs.rst`). Timing and power that rest on the macros' typical-only
-views are estimates.
+The clock schedule now has three macro groups, one for each set of trunk
+nodes that feeds macro branches (`doc/clock_schedule.rst`, section 2),
+because one offset cannot hold at both corners: the 21 macro clock pins
+spread over 51 ps at FF. Every group is met on the final block. Record R15
+had read the offsets as moved by the ECO route; they were the furthest pins
+under two different schedules, and the record carries a correction.
 
-Since run R12 the flow has a post-route ECO stage (`flow/eco.mk`,
-`flow/scripts/eco.tcl`): on the routed block with extracted parasitics it
-swaps cells on the failing setup paths of `func` at SS to SLVT, repairs
-slew, puts delay buffers before the endpoints short of hold in both modes
-at SS and FF, routes the changed nets with every other wire kept, then
-fills and streams the GDS; sign-off, the views and
-the own checks read its result. Run R15 (`runs/r15_eco_routed.rst`) routed
-the tree of record R14 (0 router violations) and ran the ECO stage on it
-for the first time. By the stage's own timing (OpenRCX parasitics, both
-modes at SS and FF), the routed block had `func` setup at SS of -52.1 ps
-on 90 endpoints, and after the setup swaps -17.4 ps on one endpoint; slew
-misses fell from 31 pins to 1, and 59 delay buffers took the worst hold at
-FF from -11.8 ps (nine ring output ports, `shift`) to +5.1 ps in both
-modes. Its detailed route of the 361 changed nets had not finished when
-this status was written. The sign-off command has not yet run on the
-ECO'd block, so no row of the table below rests on the ECO stage except
-where it says so, and release 1.0 has not been made. The own clock check
-rows give run R15's routed block (before the ECO stage, which holds the
-clock nets).
+Release 1.0 needs `make signoff` from a clean checkout, which takes about
+eight and a half hours end to end (synthesis 10 min, placement 34, tree and
+shift hold 37, global route with repair 78, detailed route 101, ECO stage
+about 3 h with its full reroute, final steps 20, views 40, sign-off 100),
+longer than one working session. The flow goals now keep the dates of
+unchanged sources between checkouts (`scripts/source_dates.py`), so such a
+run can resume in a later session from the stages already built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off run R12 |
-| Power, workload at SS | reported | 101.7 mW, 85.3 mW of it in the macros (estimate) | sign-off run R12 |
-| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off run R12 |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off run R12 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off run R12 |
-| Cell count | about 52,000 placed | 80,622 standard cells routed, 2,264 of them hold buffers | run R12 |
-| Setup at SS, placed, ideal clocks | met | +3.0 ps, TNS 0 | run R12 |
-| Global routing | no overflow | 0 (usage 17.8%) | run R12 |
-| Detailed routing and DRC | clean | 0 router violations; 0 DRC violations (the deck's 159,273 markers in rules that stock blocks also break are not judged) | sign-off run R12 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off run R12 |
-| Setup, `func` | met | -72.2 ps at SS (270 endpoints, TNS -3.08 ns, open), +221.2 ps at TT, +325.7 ps at FF | sign-off run R12 |
-| Hold, `func` | met | +14.4 ps at SS, +8.2 ps at TT, -0.2 ps at FF (1 endpoint, open) | sign-off run R12 |
-| Setup and hold, `shift` | met | setup +970.5 ps at SS; hold +14.4 ps at SS, +6.5 ps at TT, -0.2 ps at FF; output hold -18.6 ps at FF on 9 ring ports (open) | sign-off run R12 |
-| Signal slew | at most 0.32 ns | 0.594 ns, 33 pins over at SS, led by the clock multiplexer's select (open) | sign-off run R12 |
-| Clock slew | at most 60 ps at TT | 50.8 ps at TT, 0 of 9,619 pins over | sign-off run R12 |
-| Port buffers | every port | every port buffered | sign-off run R12 |
-| core_clk insertion delay | at most 350 ps | 352.1 ps at SS (open), 244.7 ps at FF | own clock check, run R15 (routed, before the ECO stage) |
-| Skew without scheduled offset | at most 80 ps | 48.2 ps at SS, 59.0 ps at FF | own clock check, run R15 (routed, before the ECO stage) |
-| Scheduled macro offset | SS -70 ps, FF -20 ps, within 20 ps | -26.2 to -33.6 ps at SS, -47.7 to -56.5 ps at FF (open) | own clock check, run R15 (routed, before the ECO stage) |
-| Static IR drop per rail | at most 3% | 1.84% VDD, 2.00% VSS at SS (estimate) | sign-off run R12 |
-| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | run R12 |
-| Hold buffers | at most 10% of cell area | 1.58% | own cell-share check, run R12 |
-| SLVT cells | at most 25% | 12.55% | own cell-share check, run R12 |
-| Utilization (cells and macros) | 50% at the start | 51.9% routed | own cell-share check, run R12 |
-| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R12 |
-| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R12 |
-| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R12 |
-| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, latest outputs and insertion within 5 ps in both modes at SS, TT and FF | `make views`, run R12 |
+| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off of run R15 |
+| Power, workload at TT | reported | 101.8 mW, 85.3 mW of it in the macros (estimate) | sign-off of run R15 |
+| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off of run R15 |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off of run R15 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of run R15 |
+| Cell count | about 52,000 placed | 80,585 placed standard cells (specification, section 1) | sign-off of run R15 |
+| Global routing | no overflow | 0 (usage 17.8%) | run R15 |
+| Detailed routing and DRC | clean | 0 router violations in the ECO route; DRC clean in the deck's 192 drawn windows (159,202 markers in 16 rules that stock blocks also break are not judged) | sign-off of run R16 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off of run R16 |
+| Setup, `func` | met | -11.3 ps at SS (1 of 22,987 endpoints, open), +203.7 ps at TT, +312.4 ps at FF | sign-off of run R16 |
+| Hold, `func` | met | +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
+| Setup and hold, `shift` | met | setup +969.5 ps at SS; hold +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
+| Signal slew | at most 0.32 ns | 0.325 ns, 1 pin over at SS in both modes (`place21431/A`, open) | sign-off of run R16 |
+| Clock slew | at most 60 ps at TT | R16_CLOCK_SLEW | sign-off of run R16 |
+| core_clk insertion delay | at most 350 ps | 351.5 ps at SS (open), 244.7 ps at FF | own clock check, run R16 |
+| Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.8 ps at FF | own clock check, run R16 |
+| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -43.4 to -74.2, -53.0 to -77.9 and -32.9 to -65.7 ps; FF -13.6 to -37.3, -39.0 to -56.7 and -5.8 to -31.6 ps (west, centre, east) | own clock check, run R16 |
+| Static IR drop per rail | at most 3% | 1.83% VDD, 2.00% VSS at SS (estimate) | sign-off of run R16 |
+| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off of run R16 |
+| Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R16 |
+| SLVT cells | at most 25% | 13.08% | own cell-share check, run R16 |
+| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R16 |
+| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R16 |
+| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R16 |
+| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance | `make views`, run R16 |
+
+Run R16's swap session ran the swap steps of commit `c434f8a`; its swaps
+were made on the routed block by the apply session of `4e89e9c`, and the
+stock final steps, the views and the sign-off command ran on the tree of
+`4e89e9c`. Rows that name run R15 are figures that a threshold-voltage swap
+does not change (the function checks read the RTL).
 
 The sign-off misses and the own checks' misses stand in `signoff/pending`.
 Other known weaknesses:
 
-- The ECO stage has run once on a routed database of this design (run
-  R15), and the sign-off command has not yet read its result. Its setup
-  step swaps threshold voltages only, and one `func` endpoint at SS was
-  left at -17.4 ps by the stage's own timing. The partial detailed route
-  of its changes was tried only on the platform's example design before
-  this run.
-- The macro offsets of the clock schedule (SS -70 ps, FF -20 ps) are not
-  met by the tree as built, at either corner (records R12, R14 and R15).
-  The routed offsets of run R15 lie within one value of -40 ps and 20 ps at
-  both corners; the schedule has not been changed.
+- The last `func` setup endpoint at SS lies on the picker's grant loop,
+  whose largest stages need buffering. A repair with buffering on the
+  routed block, with only the changed nets routed again, failed in the tool
+  three times (`RSZ-0074`, then a crash in the global router's callback
+  from `repair_timing`), so the ECO stage ends with threshold-voltage swaps
+  (record R16).
+- The ECO stage's detailed route takes every signal wire off and routes
+  the block again (1 h 48 min in run R15). A trial with the guides of
+  unchanged nets removed kept every other wire and was clean through the
+  first tenth of its first pass, but no full partial route has run.
+- One slew net at SS has an SLVT driver already and needs a buffer
+  (record R16).
+- `core_clk` insertion at SS misses by 1.5 ps. The trunk nets are not held
+  to M6 and M7 as the plan says, because the global router takes one layer
+  range for all clock nets, and the longest trunk wire takes 48 ps.
 - The repair after global routing is bounded at 150 iterations.
-- The plan's M6 and M7 layers are not enforced for the trunk nets: the
-  global router takes its layer range for all clock nets at once.
 - The critical class of the picker cannot be raised from the ports
-  (specification, section 4.2). Its mutant survives the sign-off mutant
-  check, which runs no unit testbench on a mutant; the picker's unit
-  testbench catches it.
+  (specification, section 4.2), so its mutant survives. The sign-off
+  mutant check mutates the top alone and builds the unit testbenches from
+  the unmutated sources; the picker's unit testbench fails on that change
+  when it is made to its source by hand.
 - Only `make bench-odd` builds the bench with an odd `SERVICES` (193),
   outside the sign-off command, and its stalls at the wrap come from the
   seeded `bank_collide` runs alone (review row C2).
-- The hand-off timing models carry no derate, and their earliest
-  clock-to-output is 12.5 to 33.5 ps later than the block's (integration
-  datasheet, hold budget).
+- The hand-off timing models carry no derate (integration datasheet, hold
+  budget).
 - The shift-mode hold cuts are proved on the netlist with the TT Liberty
   functions only.
+- CI takes about an hour, against an aim of 20 minutes; placement (global
+  18 min, detailed 10 min) and synthesis (9 min) take most of it.
 
 ## RTL freeze
 
