@@ -188,6 +188,7 @@ run when this record was written:
    PASS  mutants      2 of 2 items passed, 2537 s
    PASS  drc          3 of 3 items passed, 2538 s
    PASS  rtl          6 of 6 items passed, 3013 s
+   PASS  routing      5 of 5 items passed, 6842 s
    OPEN  electrical   slew/func/SS and slew/shift/SS: 1 pin over, place21431/A 0.3248 ns (at most 0.32)
    OPEN  slack        setup/func/SS: -0.01127 ns, u_picker.rd_slot[150] to u_picker.grant_half; 1 of 22987 endpoints
 

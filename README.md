@@ -21,7 +21,7 @@ Two sign-off items stay open, both listed in `signoff/pending` with their
 figures and causes: `func` setup at SS misses by 11.3 ps on one endpoint of
 the picker's grant loop (24.4 ps in run R15), and one pin exceeds the signal
 slew limit at SS by 4.8 ps (36 pins in run R15). Hold is met in both modes
-at every corner (worst +4.9 ps at FF). LVS, DRC, IR drop, equivalence,
+at every corner (worst +4.9 ps at FF). Routing, LVS, DRC, IR drop, equivalence,
 gate-level simulation, power and the function checks pass. The own clock
 check misses `core_clk` insertion at SS by 1.5 ps and meets skew and every
 scheduled offset. The other own checks pass, and the hand-off views read
