@@ -159,7 +159,9 @@ Sign-off of the final block
 
 ``signoff run signoff/cashmere_bwa.toml --record`` on the final block (the
 swaps made on the routed block as the route wrote it), as far as it had
-run when this record was written:
+run when this record was written. Its clocks, exceptions, constraint and
+SDC checks had not finished, so the run gave no verdict and wrote no
+figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 

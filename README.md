@@ -17,7 +17,10 @@ latest figures come from run R16 (`runs/r16_swap_trim.rst`): the routed
 ECO block of run R15 (`runs/r15_eco_routed.rst`) through the ECO stage's
 swap session (commits `c434f8a` and `4e89e9c`), the stock fill, final report and GDS,
 the hand-off views and `signoff run signoff/cashmere_bwa.toml --record`.
-Two sign-off items stay open, both listed in `signoff/pending` with their
+That run had not finished its clocks, exceptions, constraint and SDC checks
+when this status was written, so it gave no verdict; those checks passed in
+run R15, whose clock tree and constraints are the same. Two sign-off items
+stay open, both listed in `signoff/pending` with their
 figures and causes: `func` setup at SS misses by 11.3 ps on one endpoint of
 the picker's grant loop (24.4 ps in run R15), and one pin exceeds the signal
 slew limit at SS by 4.8 ps (36 pins in run R15). Hold is met in both modes
@@ -58,7 +61,7 @@ run can resume in a later session from the stages already built.
 | Hold, `func` | met | +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
 | Setup and hold, `shift` | met | setup +969.5 ps at SS; hold +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
 | Signal slew | at most 0.32 ns | 0.325 ns, 1 pin over at SS in both modes (`place21431/A`, open) | sign-off of run R16 |
-| Clock slew | at most 60 ps at TT | 48.4 ps at TT (run R15; the swaps touch no clock cell) | sign-off of run R16 |
+| Clock slew | at most 60 ps at TT | 48.4 ps at TT (the swaps touch no clock cell) | sign-off of run R15 |
 | core_clk insertion delay | at most 350 ps | 351.5 ps at SS (open), 244.7 ps at FF | own clock check, run R16 |
 | Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.8 ps at FF | own clock check, run R16 |
 | Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -43.4 to -74.2, -53.0 to -77.9 and -32.9 to -65.7 ps; FF -13.6 to -37.3, -39.0 to -56.7 and -5.8 to -31.6 ps (west, centre, east) | own clock check, run R16 |
