@@ -61,4 +61,5 @@ $(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	$(ORFS_ECO) do-gds
 	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb \
 	  $(FINAL_STAGE)/5_0_eco_repair.odb $(FINAL_STAGE)/5_0_eco_routed.odb \
+	  $(FINAL_STAGE)/5_0_eco_patched.odb \
 	  $(FINAL_STAGE)/eco_extracted.spef $(FINAL_STAGE)/eco_routed.spef

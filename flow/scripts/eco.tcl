@@ -9,7 +9,10 @@
 # 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
 # the same extraction again and writes 5_0_eco_repair.odb for the third,
 # the detailed route (step 7). The fourth extracts the routed block and
-# trims it by threshold-voltage swaps alone (step 8, eco_swap.tcl).
+# trims it by threshold-voltage swaps alone (step 8, eco_swap.tcl), which it
+# lists; the fifth buffers the nets over their slew limit whose driver has
+# no faster flavour and routes those nets alone (step 9), and the sixth
+# makes the listed swaps (step 10).
 # Swaps made outside a repair command leave the
 # parasitics estimator with nets marked stale, and repair_design then stops
 # with EST-0104 (inconsistent parasitics state), as it did in a trial of this
@@ -31,7 +34,10 @@
 #  8. slew, setup and hold on the extraction of the new routes, by swaps
 #     between flavours of one footprint, since the routes move timing away
 #     from the second session's estimate (run R15: setup at SS from -17.4
-#     to -24.4 ps, 36 slew misses at SS where the estimate saw one).
+#     to -24.4 ps, 36 slew misses at SS where the estimate saw one);
+#  9. one buffer on each net still over its slew limit whose driver has no
+#     faster flavour, with a detailed route of its two nets alone;
+# 10. the listed swaps made on the routed block as the route wrote it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -50,8 +56,8 @@ set setup_slvt_share 22
 set modes        {func shift}
 set corners      {slow fast}
 set eco_part     [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "setup"}]
-if {$eco_part ni {setup repair route swap apply}} {
-  error "eco.tcl: ECO_PART must be setup, repair, route, swap or apply, got '$eco_part'"
+if {$eco_part ni {setup repair route swap patch apply}} {
+  error "eco.tcl: ECO_PART must be setup, repair, route, swap, patch or apply, got '$eco_part'"
 }
 
 # Starts the next session on this script, with its output in this log
@@ -247,14 +253,168 @@ if {$eco_part eq "route"} {
   exit
 }
 
-# ---------------------------------------------------------------- swaps applied (fifth session)
+# ---------------------------------------------------------------- slew buffers (fifth session)
+
+# A net over its slew limit whose driver has no faster flavour (listed by
+# the swap session as a buffer row) gets one buffer halfway between its
+# driver and its loads. In run R16 one such net was left, 90 um long, 23 fF
+# of wire on an AO221x1 already in SLVT. The buffer is legalized with every
+# other cell locked, the net's wire is taken off, and only the two nets of
+# each buffer are routed: the global route gives guides to every net, and
+# the guides of nets that keep their wires are cleared before the detailed
+# route, which then routes the guided nets alone and keeps every other wire
+# (a full route of the block took 1 h 48 min and 33 GB in run R15). The
+# block is written as 5_0_eco_patched.odb, with no extraction read, for the
+# apply session.
+proc buffer_rows {} {
+  set rows {}
+  set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt]
+  while {[gets $list_file line] >= 0} {
+    if {[string index $line 0] ne "#" && [lindex $line 0] eq "buffer"} {
+      lappend rows [lrange $line 1 end]
+    }
+  }
+  close $list_file
+  return $rows
+}
+
+if {$eco_part eq "patch"} {
+  set rows [buffer_rows]
+  if {![llength $rows]} {
+    file copy -force $::env(RESULTS_DIR)/5_0_eco_routed.odb $::env(RESULTS_DIR)/5_0_eco_patched.odb
+    utl::info FLW 991 "No slew buffers listed; routed block passed on as 5_0_eco_patched.odb; apply session started"
+    next_session apply
+    exit
+  }
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The global router follows every change from here on, so that both nets
+  # of each buffer get new guides.
+  log_cmd global_route -start_incremental
+  set new_insts {}
+  set touched [dict create]
+  set index 0
+  foreach row $rows {
+    lassign $row net_name driver_name buffer_master
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 992 "Slew buffer: net $net_name not in the routed block"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]
+        || [[$driver getInst] getName] ne $driver_name} {
+      utl::error FLW 993 "Slew buffer: net $net_name is not the listed net of one driver ($driver_name) and cell loads"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set lx 0
+    set ly 0
+    set load_pins {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+      lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x [expr {($dx + $lx / double([llength $loads])) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly / double([llength $loads])) / 2.0 / $dbu}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set name eco_slew_buf_$index
+    log_cmd insert_buffer -buffer_cell $buffer_master -load_pins $load_pins \
+      -location [list $x $y] -buffer_name $name -net_name eco_slew_net_$index
+    # insert_buffer may append a number to the names it is given, so the
+    # buffer is found as the new driver of the first load.
+    set inst NULL
+    set load_net [[lindex $loads 0] getNet]
+    if {$load_net ne "NULL" && $load_net ne $net} {
+      foreach iterm [$load_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $buffer_master} {
+      utl::error FLW 994 "Slew buffer $name was not inserted"
+    }
+    set name [$inst getName]
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    utl::info FLW 995 [format "Slew buffer %s (%s) on %s at (%.2f, %.2f) um, %d loads" \
+      $name $buffer_master $net_name $x $y [llength $loads]]
+    incr index
+  }
+
+  # The buffers alone are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd global_route -end_incremental
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  utl::info FLW 996 "Nets to route: $guided (nets of the slew buffers: [dict size $touched])"
+  if {$guided != [dict size $touched]} {
+    utl::error FLW 999 "The nets to route are not the nets of the slew buffers"
+  }
+  log_cmd detailed_route {*}[route_arguments 5_patch_drc.rpt]
+  if {![design_is_routed]} {
+    utl::error FLW 997 "The slew buffers' detailed route left unrouted nets"
+  }
+  log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_patched.odb
+  utl::info FLW 998 "Slew buffers routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
+  next_session apply
+  exit
+}
+
+# ---------------------------------------------------------------- swaps applied (sixth session)
 
 # The swap session's database carries its extraction, and a block written
 # from it lost wires: in run R16 the stock steps then streamed a GDS with 7
 # wires of the database missing and 35,464 V1 enclosure errors. The swaps
 # are therefore made again here on the routed block as the route wrote it.
 if {$eco_part eq "apply"} {
-  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
+  log_cmd read_db $::env(RESULTS_DIR)/5_0_eco_patched.odb
   set block [ord::get_db_block]
   set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt]
   set applied 0
@@ -263,6 +423,9 @@ if {$eco_part eq "apply"} {
       continue
     }
     lassign $line step name from to
+    if {$step eq "buffer"} {
+      continue
+    }
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $to]
     if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {

@@ -13,15 +13,23 @@
 #
 #  1. slew: the driver of every net over its slew limit takes its SLVT
 #     flavour;
-#  2. setup: every LVT or RVT logic cell on the worst path to each failing
-#     endpoint at SS takes its SLVT flavour, in passes;
+#  2. setup: every LVT or RVT logic cell in the fan-in of an endpoint
+#     within the setup margin at SS whose own slack is within the margin
+#     takes its SLVT flavour (cone passes); then every such cell on the
+#     worst path to each such endpoint, in passes;
 #  3. hold: on the worst path to each endpoint short of hold at any corner,
 #     the logic cell with the most setup room takes a slower flavour.
+# A net over its slew limit whose driver has no faster flavour is listed
+# for a buffer, which the patch session of eco.tcl inserts and routes.
 
 # Hold target and the setup room that a hold swap must leave, ps
 set swap_hold_target 3.0
 set swap_setup_room  25.0
 set swap_rounds      8
+# The buffer that the patch session puts on a net over its slew limit whose
+# driver has no faster flavour
+set slew_buffer_cell BUFx4_ASAP7_75t_SL
+set slew_buffer_drivers [dict create]
 
 set flavour_order {SL L R}
 
@@ -148,6 +156,7 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
       incr swapped
     } else {
       utl::info FLW 983 "Slew round $round: driver $name ([[$inst getMaster] getName]) has no faster flavour"
+      dict set slew_buffer_drivers $name $inst
     }
   }
   utl::info FLW 976 "Slew round $round: [dict size $drivers] drivers of nets over the limit, $swapped to SLVT"
@@ -157,10 +166,93 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 }
 report_stage "slew"
 
+# Each net still over its slew limit whose driver has no faster flavour is
+# listed for a buffer, which the patch session inserts and routes.
+dict for {name inst} $slew_buffer_drivers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lappend swap_log [list buffer [$net getName] $name $slew_buffer_cell]
+      utl::info FLW 985 "Slew buffer listed on net [$net getName] of $name"
+    }
+  }
+}
+
 # ---------------------------------------------------------------- 2. setup
 
 lassign [slvt_count $block] slvt_cells core_cells
 set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
+
+# Cone passes: every LVT or RVT logic cell in the fan-in of an endpoint
+# within the setup margin at SS, whose own worst slack is within the margin
+# too, lies on a path short of the margin, and takes SLVT at once. The path
+# passes below take the one worst path of each endpoint a pass; in run R16
+# they gained about 1 ps a pass at the end and stopped 11.3 ps short after
+# 16 passes on one endpoint of the grant loop, whose fan-in holds many paths
+# of nearly equal delay.
+proc near_setup_endpoints {margin} {
+  set pins [dict create]
+  foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay max -scenes $scene \
+                    -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+for {set pass 0} {$pass < $setup_passes} {incr pass} {
+  set endpoints [near_setup_endpoints $setup_margin]
+  set swapped 0
+  set cone 0
+  set picks {}
+  set seen [dict create]
+  foreach endpoint $endpoints {
+    foreach cell [get_fanin -to $endpoint -flat -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[dict exists $clock_cell_set [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      incr cone
+      set twin [vt_twin $master SL]
+      if {$twin eq "" || $slvt_cells >= $slvt_bound} {
+        continue
+      }
+      set room 1e9
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {[string is double -strict $slack]} {
+          set room [expr {min($room, $slack)}]
+        }
+      }
+      if {$room < $setup_margin} {
+        lappend picks $inst $twin
+        incr slvt_cells
+      }
+    }
+  }
+  # Swapped once all are picked, so that each slack is read before any swap
+  foreach {inst twin} $picks {
+    swap_cell $inst $twin setup
+    incr swapped
+  }
+  utl::info FLW 984 [format "Cone pass %d: %d endpoints within %.0f ps, %d cells in their fan-in, %d to SLVT, worst %.1f ps" \
+    $pass [llength $endpoints] $setup_margin $cone $swapped [expr {1e12 * [sta::worst_slack_scene func_slow max]}]]
+  if {!$swapped} {
+    break
+  }
+}
+report_stage "cone"
+
 for {set pass 0} {$pass < 2 * $setup_passes} {incr pass} {
   set swapped 0
   set count 0
@@ -239,13 +331,13 @@ report_stage "hold"
 
 # ---------------------------------------------------------------- result
 
-utl::info FLW 979 "Swaps: [swaps_of slew] slew, [swaps_of setup] setup, [swaps_of hold] hold"
+utl::info FLW 979 "Swaps: [swaps_of slew] slew, [swaps_of setup] setup, [swaps_of hold] hold; slew buffers: [swaps_of buffer]"
 set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt w]
-puts $list_file "# step instance from to (written by flow/scripts/eco_swap.tcl)"
+puts $list_file "# step instance from to; or: buffer net driver buffer-cell (written by flow/scripts/eco_swap.tcl)"
 foreach row $swap_log {
   puts $list_file $row
 }
 close $list_file
 
-utl::info FLW 981 "ECO swaps listed: $::env(RESULTS_DIR)/eco_swaps.txt; apply session started"
-next_session apply
+utl::info FLW 981 "ECO swaps listed: $::env(RESULTS_DIR)/eco_swaps.txt; patch session started"
+next_session patch
