@@ -15,7 +15,8 @@
 #     flavour;
 #  2. setup: every LVT or RVT logic cell in the fan-in of an endpoint
 #     within the setup margin at SS whose own slack is within the margin
-#     takes its SLVT flavour (cone passes); then every such cell on the
+#     takes its SLVT flavour, and so do such registers with hold room
+#     (cone passes); then every such logic cell on the
 #     worst path to each such endpoint, in passes;
 #  3. hold: on the worst path to each endpoint short of hold at any corner,
 #     the logic cell with the most setup room takes a slower flavour.
@@ -26,6 +27,9 @@
 set swap_hold_target 3.0
 set swap_setup_room  25.0
 set swap_rounds      8
+# Hold slack, ps, that a register needs at its inputs and outputs before the
+# cone passes give it its SLVT flavour
+set flop_hold_room   10.0
 # The buffer that the patch session puts on a net over its slew limit whose
 # driver has no faster flavour
 set slew_buffer_cell BUFx4_ASAP7_75t_SL
@@ -185,7 +189,11 @@ set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
 
 # Cone passes: every LVT or RVT logic cell in the fan-in of an endpoint
 # within the setup margin at SS, whose own worst slack is within the margin
-# too, lies on a path short of the margin, and takes SLVT at once. The path
+# too, lies on a path short of the margin, and takes SLVT at once. So do the
+# registers that launch such paths and the endpoint's own register, where
+# their inputs and outputs have at least flop_hold_room of hold slack at
+# every corner: in run R17's first swap session the logic alone left the
+# grant loop at -4.7 ps, its launching register in LVT. The path
 # passes below take the one worst path of each endpoint a pass; in run R16
 # they gained about 1 ps a pass at the end and stopped 11.3 ps short after
 # 16 passes on one endpoint of the grant loop, whose fan-in holds many paths
@@ -202,6 +210,34 @@ proc near_setup_endpoints {margin} {
   return [dict values $pins]
 }
 
+# A pin's slack of one kind, ps, or 1e9 where it has none
+proc pin_slack {pin kind} {
+  set slack [get_property $pin $kind]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# The worst slack of one kind at a cell's outputs
+proc output_slack {cell kind} {
+  set room 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set room [expr {min($room, [pin_slack $output $kind])}]
+  }
+  return $room
+}
+
+# A register's hold room: the worst hold slack at its data inputs and its
+# outputs, since a faster flavour changes its hold time and its
+# clock-to-output delay
+proc flop_hold_room {cell} {
+  set room [output_slack $cell slack_min]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $input is_register_clock]} {
+      set room [expr {min($room, [pin_slack $input slack_min])}]
+    }
+  }
+  return $room
+}
+
 for {set pass 0} {$pass < $setup_passes} {incr pass} {
   set endpoints [near_setup_endpoints $setup_margin]
   set swapped 0
@@ -209,7 +245,8 @@ for {set pass 0} {$pass < $setup_passes} {incr pass} {
   set picks {}
   set seen [dict create]
   foreach endpoint $endpoints {
-    foreach cell [get_fanin -to $endpoint -flat -only_cells] {
+    set endpoint_cell [get_cells -of_objects $endpoint]
+    foreach cell [concat [get_fanin -to $endpoint -flat -only_cells] $endpoint_cell] {
       set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
@@ -219,7 +256,7 @@ for {set pass 0} {$pass < $setup_passes} {incr pass} {
         continue
       }
       set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
+      if {[$master isBlock]} {
         continue
       }
       incr cone
@@ -227,14 +264,15 @@ for {set pass 0} {$pass < $setup_passes} {incr pass} {
       if {$twin eq "" || $slvt_cells >= $slvt_bound} {
         continue
       }
-      set room 1e9
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        set slack [get_property $output slack_max]
-        if {[string is double -strict $slack]} {
-          set room [expr {min($room, $slack)}]
+      if {[$master isSequential]} {
+        set room [expr {$cell eq $endpoint_cell ? [pin_slack $endpoint slack_max] : [output_slack $cell slack_max]}]
+        if {$room < $setup_margin && [flop_hold_room $cell] >= $flop_hold_room} {
+          lappend picks $inst $twin
+          incr slvt_cells
         }
+        continue
       }
-      if {$room < $setup_margin} {
+      if {[output_slack $cell slack_max] < $setup_margin} {
         lappend picks $inst $twin
         incr slvt_cells
       }
