@@ -61,10 +61,14 @@ if {$eco_part ni {setup repair route swap patch apply}} {
 }
 
 # Starts the next session on this script, with its output in this log
+# This script's path, kept here: called from a sourced file (eco_swap.tcl),
+# [info script] names that file, and run R17's patch session started
+# eco_swap.tcl in its place.
+set eco_script [file normalize [info script]]
 proc next_session {part} {
   set ::env(ECO_PART) $part
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  exec $openroad -exit -no_init -threads 8 -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
+  exec $openroad -exit -no_init -threads 8 -no_splash $::eco_script >@ stdout 2>@ stderr
 }
 
 # ---------------------------------------------------------------- procedures
