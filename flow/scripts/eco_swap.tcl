@@ -20,13 +20,18 @@
 #     worst path to each such endpoint, in passes;
 #  3. hold: on the worst path to each endpoint short of hold at any corner,
 #     the logic cell with the most setup room takes a slower flavour.
-# A net over its slew limit whose driver has no faster flavour is listed
-# for a buffer, which the patch session of eco.tcl inserts and routes.
+# A net over its slew limit whose driver has no faster flavour, and a long
+# one-load net on the worst path of an endpoint still within the setup
+# margin, are listed for a buffer, which the patch session of eco.tcl
+# inserts and routes.
 
 # Hold target and the setup room that a hold swap must leave, ps
 set swap_hold_target 3.0
 set swap_setup_room  25.0
 set swap_rounds      8
+# Wire delay at SS, ps, of a one-load net on the worst path of an endpoint
+# within the setup margin, above which the net is listed for a buffer
+set setup_buffer_wire 20.0
 # Hold slack, ps, that a register needs at its inputs and outputs before the
 # cone passes give it its SLVT flavour
 set flop_hold_room   10.0
@@ -319,6 +324,60 @@ for {set pass 0} {$pass < 2 * $setup_passes} {incr pass} {
   }
 }
 report_stage "setup"
+
+# ---------------------------------------------------------------- 2b. setup buffers
+
+# On the worst path to each endpoint still within the setup margin, a net of
+# one load whose wire takes at least setup_buffer_wire ps at SS is listed
+# for a buffer halfway, which the patch session inserts and routes with the
+# slew buffers. In run R17's swap session the grant loop was left at
+# -4.7 ps with every logic cell in SLVT; its path carried a 53 ps wire from
+# an OA21x2 (32 fF) to an OR5x2, whose input slew of 202 ps made it take
+# 105 ps.
+set setup_buffer_nets [dict create]
+foreach endpoint [near_setup_endpoints $setup_margin] {
+  set path [find_timing_paths -path_delay max -to $endpoint -scenes {func_slow shift_slow} \
+              -group_path_count 1 -endpoint_path_count 1]
+  set driver_pin ""
+  set driver_arrival 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 986 "Setup buffers: no arrival at [get_full_name $pin]"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver_pin $pin
+      set driver_arrival $arrival
+      continue
+    }
+    if {$driver_pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set wire [expr {$arrival - $driver_arrival}]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set driver_pin ""
+    if {$wire < $setup_buffer_wire || $net eq "NULL" || $driver_inst eq "NULL"
+        || [dict exists $clock_cell_set [$driver_inst getName]]
+        || [dict exists $slew_buffer_drivers [$driver_inst getName]]
+        || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1 && ![dict exists $setup_buffer_nets [$net getName]]} {
+      dict set setup_buffer_nets [$net getName] 1
+      lappend swap_log [list buffer [$net getName] [$driver_inst getName] $slew_buffer_cell]
+      utl::info FLW 987 [format "Setup buffer listed on net %s of %s: %.1f ps of wire to %s" \
+        [$net getName] [$driver_inst getName] $wire [get_full_name $pin]]
+    }
+  }
+}
 
 # ---------------------------------------------------------------- 3. hold
 
