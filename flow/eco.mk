@@ -4,8 +4,10 @@
 
 # The routed block of the base flow is repaired, and its changed nets
 # routed, in a results folder of its own (flow/scripts/eco.tcl); the stock
-# steps then fill, write the final report and stream the GDS there (their
-# detailed-route step only passes the block on, config.mk). Every later
+# steps then fill, write the final report and stream the GDS there. The
+# routed block is passed on to the fill step by a copy: the stock
+# detailed-route step stops on a block without guides, which the patch
+# session leaves (flow/scripts/eco.tcl). Every later
 # target (sign-off, views, own checks) reads the final block from
 # $(FINAL_STAGE).
 FINAL_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco
@@ -56,7 +58,8 @@ $(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	cp $(FLOW_STAGE)/5_route.sdc $(FINAL_STAGE)/5_1_grt.sdc
 	cp $(FLOW_STAGE)/1_2_yosys.v $(FLOW_STAGE)/1_2_yosys.sdc $(FINAL_STAGE)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_0_eco
-	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FINAL_STAGE)/5_1_grt.odb $(FINAL_STAGE)/5_2_route.odb
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb \

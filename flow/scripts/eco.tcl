@@ -405,11 +405,9 @@ if {$eco_part eq "patch"} {
   if {![design_is_routed]} {
     utl::error FLW 997 "The slew buffers' detailed route left unrouted nets"
   }
-  # The stock detailed-route step of the folder passes the block on only if
-  # it has guides, and the guides of the kept wires were cleared above (run
-  # R17's first final steps stopped there). A global route gives every net
-  # its guides again, in about 20 s, and moves no wire.
-  log_cmd global_route
+  # The block keeps no guides, and the stock detailed-route step would stop
+  # on it ('Global routing failed'), so eco.mk passes the routed block on by
+  # a copy (run R17: a global route here did not give the guides back).
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_patched.odb
   utl::info FLW 998 "Slew buffers routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
   next_session apply
