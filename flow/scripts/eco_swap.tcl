@@ -197,8 +197,9 @@ set slvt_bound [expr {int($setup_slvt_share / 100.0 * $core_cells)}]
 # too, lies on a path short of the margin, and takes SLVT at once. So do the
 # registers that launch such paths and the endpoint's own register, where
 # their inputs and outputs have at least flop_hold_room of hold slack at
-# every corner: in run R17's first swap session the logic alone left the
-# grant loop at -4.7 ps, its launching register in LVT. The path
+# every corner: in run R17's swap sessions the logic alone left the grant
+# loop at -4.7 ps, its launching register in LVT (16 ps of hold slack at its
+# output, 23 ps at its scan input). The path
 # passes below take the one worst path of each endpoint a pass; in run R16
 # they gained about 1 ps a pass at the end and stopped 11.3 ps short after
 # 16 passes on one endpoint of the grant loop, whose fan-in holds many paths
@@ -243,6 +244,20 @@ proc flop_hold_room {cell} {
   return $room
 }
 
+# The cells that drive a clock net (tree buffers, delay cells, clock gates,
+# the clock multiplexer). Registers sit on the clock nets too, by their
+# clock pins, and may change flavour here: in run R17's second swap session
+# the set of every cell on a clock net kept the registers out of the cone
+# passes.
+set clock_driver_set [dict create]
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_driver_set [[$iterm getInst] getName] 1
+    }
+  }
+}
+
 for {set pass 0} {$pass < $setup_passes} {incr pass} {
   set endpoints [near_setup_endpoints $setup_margin]
   set swapped 0
@@ -257,7 +272,7 @@ for {set pass 0} {$pass < $setup_passes} {incr pass} {
         continue
       }
       dict set seen [$inst getName] 1
-      if {[dict exists $clock_cell_set [$inst getName]]} {
+      if {[dict exists $clock_driver_set [$inst getName]]} {
         continue
       }
       set master [$inst getMaster]
