@@ -194,6 +194,23 @@ figures to ``runs/signoff.csv``:
    OPEN  electrical   slew/func/SS and slew/shift/SS: 1 pin over, place21431/A 0.3248 ns (at most 0.32)
    OPEN  slack        setup/func/SS: -0.01127 ns, u_picker.rd_slot[150] to u_picker.grant_half; 1 of 22987 endpoints
 
+In a later session the four checks that had not finished ran alone on the
+same final block (``signoff run signoff/cashmere_bwa.toml --only
+clocks,exceptions,constrained,sdc``, an output folder of its own, 1 h 56
+min; a run with ``--only`` gives no verdict and records nothing):
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 6967 s
+   PASS  constrained  19 of 19 items passed, 6967 s
+   PASS  exceptions   3 of 3 items passed, 6967 s
+   PASS  sdc          24 of 24 items passed, 6967 s
+   figures: timed_endpoints=46311 exceptions=22 excepted_endpoints=312 max_delays_ns=11.176
+   SIGNOFF PARTIAL cashmere_bwa (not signed off): 4 passed
+
+So every check of the final block of run R16 passed but slack and
+electrical.
+
 Own checks of the final block: scan shift PASS (8 chains, 9,603 flops),
 four-state PASS, cell shares PASS (hold buffers 1.51%, SLVT 13.08%), shift
 cuts PASS, clock check FAIL on insertion at SS alone (351.5 ps; skew 48.9
