@@ -30,7 +30,8 @@ registers of the picker, the enable register and the sweep length follow
 is built with ``SERVICES`` at 192, the accepted value that comes nearest to
 the planned cell count of about 52,000 (run record R1).
 
-The final block of run R15, at ``SERVICES`` 192, holds 80,585 placed cells.
+The final block of run R15, at ``SERVICES`` 192, holds 80,585 placed cells
+(80,586 in run R18, with one slew buffer more).
 Of these, 68,325 are logic cells other than buffers and ties, and 9,619 of
 those are registers. Its synthesis gave 74,951 cells. Synthesis at 192 was
 already about 37% above the plan (run record R1), and no function was cut or
@@ -60,6 +61,8 @@ records, with the cause of the growth that each record names.
                                                 global-route repair, 59 delay buffers
                                                 of the ECO stage) and 62 slew buffers
                                                 of the ECO stage
+   final block            80,586        R18     one slew buffer of the ECO stage's
+                                                patch session
    =====================  ============  ======  ==========================================
 
 2. Frame and buffer format

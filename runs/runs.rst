@@ -47,4 +47,10 @@ views is an estimate.
    R16   R15 routed ECO block, swap   192       sign-off        -11.3      -0.01        +4.9    0          0     80,585 routed    r16
          session of ``c434f8a`` and
          ``4e89e9c``
+   R17   R15 routed ECO block, cone   192       sign-off        -4.7       -0.005       +4.9    0          0     80,586 routed    r17
+         swaps of ``b04241f``, patch
+         session of ``30e9032``
+   R18   R15 routed ECO block, ECO    192       sign-off        +5.1       0            +4.8    0          0     80,586 routed    r18
+         stage of ``ba0fc3e``, R17's
+         patched block
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

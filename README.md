@@ -12,92 +12,103 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-latest figures come from run R16 (`runs/r16_swap_trim.rst`): the routed
-ECO block of run R15 (`runs/r15_eco_routed.rst`) through the ECO stage's
-swap session (commits `c434f8a` and `4e89e9c`), the stock fill, final report and GDS,
-the hand-off views and `signoff run signoff/cashmere_bwa.toml --record`.
-That run had not finished its clocks, exceptions, constraint and SDC checks
-when this status was written, so it gave no verdict; those checks passed in
-run R15, whose clock tree and constraints are the same. Two sign-off items
-stay open, both listed in `signoff/pending` with their
-figures and causes: `func` setup at SS misses by 11.3 ps on one endpoint of
-the picker's grant loop (24.4 ps in run R15), and one pin exceeds the signal
-slew limit at SS by 4.8 ps (36 pins in run R15). Hold is met in both modes
-at every corner (worst +4.9 ps at FF). Routing, LVS, DRC, IR drop, equivalence,
-gate-level simulation, power and the function checks pass. The own clock
-check misses `core_clk` insertion at SS by 1.5 ps and meets skew and every
-scheduled offset. The other own checks pass, and the hand-off views read
-back. Timing and power that rest on the macros' typical-only views are
-estimates.
+The final block of run R18 passes the sign-off command:
+`signoff run signoff/cashmere_bwa.toml --record` gave **SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). Release 1.0 has not been made, and one requirement that the
+command does not measure is still missed (below). The latest figures come from run R18
+(`runs/r18_register_swaps.rst`, figures of commit `16d07c2`): the routed
+ECO block of run R15 (`runs/r15_eco_routed.rst`) through the ECO stage of
+commit `ba0fc3e` (swap session with cone passes that also give SLVT to the
+picker's registers, a patch session that buffers the one slew net and
+routes that buffer's two nets alone, and the apply session), the stock
+fill, final report and GDS, the hand-off views and
+`signoff run signoff/cashmere_bwa.toml --record`. The patch session's
+block was that of run R17 (`runs/r17_cone_patch.rst`), built from the same
+routed block and the same buffer row. Nothing before the ECO route was run
+again in runs R16 to R18, so these figures do not come from one
+`make signoff` of a clean checkout.
 
-The clock schedule now has three macro groups, one for each set of trunk
-nodes that feeds macro branches (`doc/clock_schedule.rst`, section 2),
-because one offset cannot hold at both corners: the 21 macro clock pins
-spread over 51 ps at FF. Every group is met on the final block. Record R15
-had read the offsets as moved by the ECO route; they were the furthest pins
-under two different schedules, and the record carries a correction.
+Every check of the command passed, with no sign-off row left in
+`signoff/pending`. `func` setup at SS is met by 5.1 ps (it missed by
+11.3 ps in run R16 and by 4.7 ps in run R17), hold is met in both modes at
+every corner (worst +4.8 ps at FF), and no pin exceeds the signal slew limit
+(one pin in run R16, none since run R17 with the routed buffer). The requirement that
+the command does not measure and that is still missed is `core_clk`
+insertion at SS: 351.6 ps against 350 ps (own clock check), listed in
+`signoff/pending` with its three attempts and cause. Skew and every
+scheduled macro offset are met. The other own checks pass, and the hand-off
+views read back within their tolerance. Timing and power that rest on the macros'
+typical-only views are estimates.
 
-Release 1.0 needs `make signoff` from a clean checkout, which takes about
-eight and a half hours end to end (synthesis 10 min, placement 34, tree and
-shift hold 37, global route with repair 78, detailed route 101, ECO stage
-about 3 h with its full reroute, final steps 20, views 40, sign-off 100),
-longer than one working session. The flow goals now keep the dates of
-unchanged sources between checkouts (`scripts/source_dates.py`), so such a
-run can resume in a later session from the stages already built.
+Release 1.0 has not been made. It needs `make signoff` from a clean
+checkout, about eight and a half hours end to end (synthesis 10 min,
+placement 34, tree and shift hold 37, global route with repair 78, detailed
+route 101, ECO stage about 3 h with its full reroute, final steps 20, views
+40, sign-off 100 to 180), longer than one working session. The flow goals
+keep the dates of unchanged sources between checkouts
+(`scripts/source_dates.py`), so such a run can resume in a later session
+from the stages already built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off of run R15 |
-| Power, workload at TT | reported | 101.8 mW, 85.3 mW of it in the macros (estimate) | sign-off of run R15 |
-| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off of run R15 |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off of run R15 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of run R15 |
-| Cell count | about 52,000 placed | 80,585 placed standard cells (specification, section 1) | sign-off of run R15 |
+| Power, workload at TT | reported | 101.9 mW (estimate) | sign-off of run R18 |
+| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off of run R18 |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off of run R18 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of run R18 |
+| Cell count | about 52,000 placed | 80,586 placed standard cells (80,585 in run R15, and the slew buffer; specification, section 1) | own cell-share check, run R18 |
 | Global routing | no overflow | 0 (usage 17.8%) | run R15 |
-| Detailed routing and DRC | clean | 0 router violations in the ECO route; DRC clean in the deck's 192 drawn windows (159,202 markers in 16 rules that stock blocks also break are not judged) | sign-off of run R16 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off of run R16 |
-| Setup, `func` | met | -11.3 ps at SS (1 of 22,987 endpoints, open), +203.7 ps at TT, +312.4 ps at FF | sign-off of run R16 |
-| Hold, `func` | met | +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
-| Setup and hold, `shift` | met | setup +969.5 ps at SS; hold +18.2 ps at SS, +13.6 ps at TT, +4.9 ps at FF | sign-off of run R16 |
-| Signal slew | at most 0.32 ns | 0.325 ns, 1 pin over at SS in both modes (`place21431/A`, open) | sign-off of run R16 |
-| Clock slew | at most 60 ps at TT | 48.4 ps at TT (the swaps touch no clock cell) | sign-off of run R15 |
-| core_clk insertion delay | at most 350 ps | 351.5 ps at SS (open), 244.7 ps at FF | own clock check, run R16 |
-| Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.8 ps at FF | own clock check, run R16 |
-| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -43.4 to -74.2, -53.0 to -77.9 and -32.9 to -65.7 ps; FF -13.6 to -37.3, -39.0 to -56.7 and -5.8 to -31.6 ps (west, centre, east) | own clock check, run R16 |
-| Static IR drop per rail | at most 3% | 1.83% VDD, 2.00% VSS at SS (estimate) | sign-off of run R16 |
-| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off of run R16 |
-| Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R16 |
-| SLVT cells | at most 25% | 13.08% | own cell-share check, run R16 |
-| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R16 |
-| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R16 |
-| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R16 |
-| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance | `make views`, run R16 |
+| Detailed routing and DRC | clean | 0 router violations in the ECO route (run R15) and in the patch route (run R17); DRC clean in the deck's 192 drawn windows (159,202 markers in 16 rules that stock blocks also break are not judged); routing: 0 opens, shorts or rule violations of 84,021 signal nets | sign-off of run R18 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off of run R18 |
+| Setup, `func` | met | +5.1 ps at SS, +203.6 ps at TT, +312.4 ps at FF | sign-off of run R18 |
+| Hold, `func` | met | +18.2 ps at SS, +11.4 ps at TT, +4.8 ps at FF | sign-off of run R18 |
+| Setup and hold, `shift` | met | setup +969.5 ps at SS; hold +18.2 ps at SS, +11.4 ps at TT, +4.8 ps at FF | sign-off of run R18 |
+| Signal slew | at most 0.32 ns | no pin over, both modes, every corner | sign-off of run R18 |
+| Clock slew | at most 60 ps at TT | 48.4 ps at TT, 0 of 9,619 clock pins over | sign-off of run R18 |
+| core_clk insertion delay | at most 350 ps | 351.6 ps at SS (open), 244.7 ps at FF | own clock check, run R18 |
+| Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.8 ps at FF | own clock check, run R18 |
+| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -43.4 to -74.2, -53.0 to -77.9 and -32.9 to -65.7 ps; FF -13.6 to -37.3, -39.0 to -56.7 and -5.8 to -31.7 ps (west, centre, east) | own clock check, run R18 |
+| Static IR drop per rail | at most 3% | 1.83% VDD, 2.00% VSS at SS (estimate) | sign-off of run R18 |
+| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off of run R18 |
+| Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R18 |
+| SLVT cells | at most 25% | 13.75% | own cell-share check, run R18 |
+| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R18 |
+| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R18 |
+| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R18 |
+| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance (largest difference 2.54 ps, a clock-to-output) | `make views`, run R18 |
 
-Run R16's swap session ran the swap steps of commit `c434f8a`; its swaps
-were made on the routed block by the apply session of `4e89e9c`, and the
-stock final steps, the views and the sign-off command ran on the tree of
-`4e89e9c`. Rows that name run R15 are figures that a threshold-voltage swap
-does not change (the function checks read the RTL).
+Rows that name run R15 are figures that the ECO swaps and the one buffer
+of runs R16 to R18 do not change (the function checks read the RTL, and no
+global route was run again). The sign-off of run R18 ran on the tree of
+commit `16d07c2`, whose flow and constraints are those of `ba0fc3e`.
 
-The sign-off misses and the own checks' misses stand in `signoff/pending`.
-Other known weaknesses:
+The own checks' misses stand in `signoff/pending`. Other known weaknesses:
 
-- The last `func` setup endpoint at SS lies on the picker's grant loop,
-  whose largest stages need buffering. A repair with buffering on the
-  routed block, with only the changed nets routed again, failed in the tool
-  three times (`RSZ-0074`, then a crash in the global router's callback
-  from `repair_timing`), so the ECO stage ends with threshold-voltage swaps
-  (record R16).
-- The ECO stage's detailed route takes every signal wire off and routes
-  the block again (1 h 48 min in run R15). A trial with the guides of
-  unchanged nets removed kept every other wire and was clean through the
-  first tenth of its first pass, but no full partial route has run.
-- One slew net at SS has an SLVT driver already and needs a buffer
-  (record R16).
-- `core_clk` insertion at SS misses by 1.5 ps. The trunk nets are not held
-  to M6 and M7 as the plan says, because the global router takes one layer
-  range for all clock nets, and the longest trunk wire takes 48 ps.
+- The run that gave these figures took the ECO stage's routed block from
+  run R15 and its patched block from run R17's trial of the patch session.
+  The chained stage (swap, patch and apply sessions run by `make eco`) has
+  not run end to end: its first chained patch session failed on a fault
+  that is fixed (`4a7b04c`), and the fill step's copy of the routed block
+  (`cfaf9e7`) ran by hand in runs R17 and R18.
+- The ECO stage's first detailed route still takes every signal wire off
+  and routes the block again (1 h 48 min in run R15). The patch session
+  shows that a route of the changed nets alone works here (2 nets, 41 min,
+  0 violations, run R17); the repair and hold-pad steps before the first
+  route do not use it yet.
+- A repair with buffering on the routed block (`repair_timing`) failed in
+  the tool three times (`RSZ-0074`, then a crash in the global router's
+  callback), so setup is met by threshold-voltage swaps: 601 of them in the
+  grant loop's fan-in in run R18, 152 of them registers.
+- `core_clk` insertion at SS misses by 1.6 ps (351.6 ps; 351.5 ps in runs R16 and R17). The trunk nets
+  are not held to M6 and M7 as the plan says, because the global router
+  takes one layer range for all clock nets, and the longest trunk wire
+  takes 48 ps. A reroute of the trunk alone, as the patch session routes
+  nets, was not tried; it would move the east branch's arrival, and with it
+  hold, at both corners.
+- The worst hold slack is 4.8 ps at FF (a scan input inside the picker),
+  which leaves little margin at the integrating level (integration
+  datasheet, hold budget).
 - The repair after global routing is bounded at 150 iterations.
 - The critical class of the picker cannot be raised from the ports
   (specification, section 4.2), so its mutant survives. The sign-off
