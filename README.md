@@ -53,7 +53,7 @@ from the stages already built.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off of run R15 |
-| Power, workload at TT | reported | 101.9 mW (estimate) | sign-off of run R18 |
+| Power, workload | reported | 101.9 mW at SS, 85.3 mW of it in the macros (estimate) | sign-off of run R18 |
 | Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off of run R18 |
 | Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off of run R18 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of run R18 |
@@ -100,8 +100,9 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   the tool three times (`RSZ-0074`, then a crash in the global router's
   callback), so setup is met by threshold-voltage swaps: 601 of them in the
   grant loop's fan-in in run R18, 152 of them registers.
-- `core_clk` insertion at SS misses by 1.6 ps (351.6 ps; 351.5 ps in runs R16 and R17). The trunk nets
-  are not held to M6 and M7 as the plan says, because the global router
+- `core_clk` insertion at SS misses by 1.6 ps (351.6 ps; 351.5 ps in
+  runs R16 and R17). The trunk nets are not held to M6 and M7 as the plan
+  says, because the global router
   takes one layer range for all clock nets, and the longest trunk wire
   takes 48 ps. A reroute of the trunk alone, as the patch session routes
   nets, was not tried; it would move the east branch's arrival, and with it
