@@ -108,7 +108,9 @@ showed on the way, and are fixed:
   guides (``Global routing failed``), and the patch session leaves none; a
   global route after the partial route did not give them back, so the
   routed block now passes to the fill step by a copy (``cfaf9e7``). This
-  run's final steps ran that way.
+  run's final steps ran that way, on the patched block as that global
+  route's session wrote it again; run R18 took the trial's block as the
+  patch session wrote it.
 
 Sign-off
 ========
