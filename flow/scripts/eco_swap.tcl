@@ -351,8 +351,9 @@ report_stage "setup"
 # 105 ps.
 set setup_buffer_nets [dict create]
 foreach endpoint [near_setup_endpoints $setup_margin] {
-  set path [find_timing_paths -path_delay max -to $endpoint -scenes {func_slow shift_slow} \
-              -group_path_count 1 -endpoint_path_count 1]
+  # One path a scene comes back; the worst is taken.
+  set path [lindex [find_timing_paths -path_delay max -to $endpoint -scenes {func_slow shift_slow} \
+                      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
   set driver_pin ""
   set driver_arrival 0
   foreach point [get_property $path points] {

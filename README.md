@@ -91,6 +91,11 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   not run end to end: its first chained patch session failed on a fault
   that is fixed (`4a7b04c`), and the fill step's copy of the routed block
   (`cfaf9e7`) ran by hand in runs R17 and R18.
+- The setup-buffer step of the swap session (a buffer on a long one-load
+  net of a path still short of setup) listed nothing in run R18. It has run
+  once, in a scratch session on run R17's swapped block, where it listed
+  the two expected nets (53.5 and 26.6 ps of wire); no setup buffer has yet
+  been inserted and routed.
 - The ECO stage's first detailed route still takes every signal wire off
   and routes the block again (1 h 48 min in run R15). The patch session
   shows that a route of the changed nets alone works here (2 nets, 41 min,
