@@ -36,7 +36,8 @@
 #     from the second session's estimate (run R15: setup at SS from -17.4
 #     to -24.4 ps, 36 slew misses at SS where the estimate saw one);
 #  9. one buffer on each net still over its slew limit whose driver has no
-#     faster flavour, with a detailed route of its two nets alone;
+#     faster flavour, and the clock root at the size that the swap session
+#     chose, with a detailed route of their nets alone;
 # 10. the listed swaps made on the routed block as the route wrote it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -257,7 +258,7 @@ if {$eco_part eq "route"} {
   exit
 }
 
-# ---------------------------------------------------------------- slew buffers (fifth session)
+# ---------------------------------------------------------------- buffers and clock root (fifth session)
 
 # A net over its slew limit whose driver has no faster flavour (listed by
 # the swap session as a buffer row) gets one buffer halfway between its
@@ -270,11 +271,14 @@ if {$eco_part eq "route"} {
 # (a full route of the block took 1 h 48 min and 33 GB in run R15). The
 # block is written as 5_0_eco_patched.odb, with no extraction read, for the
 # apply session.
-proc buffer_rows {} {
+# A resize row (the clock root, chosen by the swap session) changes a
+# cell's outline and pins, so it is made here too: the cell is resized in
+# place, legalized with the buffers, and its nets are routed with theirs.
+proc patch_rows {kind} {
   set rows {}
   set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt]
   while {[gets $list_file line] >= 0} {
-    if {[string index $line 0] ne "#" && [lindex $line 0] eq "buffer"} {
+    if {[string index $line 0] ne "#" && [lindex $line 0] eq $kind} {
       lappend rows [lrange $line 1 end]
     }
   }
@@ -283,10 +287,11 @@ proc buffer_rows {} {
 }
 
 if {$eco_part eq "patch"} {
-  set rows [buffer_rows]
-  if {![llength $rows]} {
+  set rows [patch_rows buffer]
+  set resize_rows [patch_rows resize]
+  if {![llength $rows] && ![llength $resize_rows]} {
     file copy -force $::env(RESULTS_DIR)/5_0_eco_routed.odb $::env(RESULTS_DIR)/5_0_eco_patched.odb
-    utl::info FLW 991 "No slew buffers listed; routed block passed on as 5_0_eco_patched.odb; apply session started"
+    utl::info FLW 991 "No buffers or resizes listed; routed block passed on as 5_0_eco_patched.odb; apply session started"
     next_session apply
     exit
   }
@@ -365,7 +370,24 @@ if {$eco_part eq "patch"} {
     incr index
   }
 
-  # The buffers alone are legalized.
+  foreach row $resize_rows {
+    lassign $row inst_name from to
+    set inst [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster $to]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 988 "Resize $row does not match the routed block"
+    }
+    $inst swapMaster $master
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    utl::info FLW 984 "Resized $inst_name from $from to $to"
+  }
+
+  # The buffers and resized cells alone are legalized.
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
@@ -397,19 +419,19 @@ if {$eco_part eq "patch"} {
       incr guided
     }
   }
-  utl::info FLW 996 "Nets to route: $guided (nets of the slew buffers: [dict size $touched])"
+  utl::info FLW 996 "Nets to route: $guided (nets of the buffers and resized cells: [dict size $touched])"
   if {$guided != [dict size $touched]} {
-    utl::error FLW 999 "The nets to route are not the nets of the slew buffers"
+    utl::error FLW 999 "The nets to route are not the nets of the buffers and resized cells"
   }
   log_cmd detailed_route {*}[route_arguments 5_patch_drc.rpt]
   if {![design_is_routed]} {
-    utl::error FLW 997 "The slew buffers' detailed route left unrouted nets"
+    utl::error FLW 997 "The patch's detailed route left unrouted nets"
   }
   # The block keeps no guides, and the stock detailed-route step would stop
   # on it ('Global routing failed'), so eco.mk passes the routed block on by
   # a copy (run R17: a global route here did not give the guides back).
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_patched.odb
-  utl::info FLW 998 "Slew buffers routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
+  utl::info FLW 998 "Buffers and resized cells routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
   next_session apply
   exit
 }
@@ -430,7 +452,7 @@ if {$eco_part eq "apply"} {
       continue
     }
     lassign $line step name from to
-    if {$step eq "buffer"} {
+    if {$step in {buffer resize}} {
       continue
     }
     set inst [$block findInst $name]
