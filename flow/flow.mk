@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth place ci-flow early check-floorplan cts grt route final FORCE
+.PHONY: synth place ci-flow ci-early ci-floorplan early check-floorplan cts grt route final FORCE
 
 synth:
 	$(ORFS) synth
@@ -31,15 +31,26 @@ place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_func TIMING_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_shift TIMING_MODE=shift
 
-# CI goes on to detailed placement, because the floorplan check judges the
-# keep-outs on the legal placement.
-CI_ODB := $(FLOW_STAGE)/3_place.odb
+# CI runs the flow through global placement. The floorplan check judges the
+# keep-outs on legal cells, so a session of its own legalizes a copy of the
+# global placement beside the constraint checks; the early sign-off run and
+# the floorplan check read that copy (ci-early, ci-floorplan).
+CI_ODB   := $(FLOW_STAGE)/3_3_place_gp.odb
+CI_LEGAL := $(FLOW_STAGE)/ci_legal.odb
 
 ci-flow:
 	$(ORFS) $(CI_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CI_MODE=func & func=$$!; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CI_MODE=shift & shift=$$!; \
-	wait $$func; func=$$?; wait $$shift; shift=$$?; test $$func -eq 0 -a $$shift -eq 0
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_legal.tcl RUN_LOG_NAME_STEM=ci_legal & legal=$$!; \
+	wait $$func; func=$$?; wait $$shift; shift=$$?; wait $$legal; legal=$$?; \
+	test $$func -eq 0 -a $$shift -eq 0 -a $$legal -eq 0
+
+ci-early:
+	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_LEGAL)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CI_LEGAL)
 
 EARLY_ODB ?= $(FLOW_STAGE)/3_place.odb
 

@@ -42,11 +42,12 @@ odd_pid=$!
 
 step flow      make ci-flow
 
-# The early run and the floorplan check read the legal placement.
-echo "=== early, floorplan: make early, make check-floorplan (side by side)"
-make early > build/ci/early.log 2>&1 &
+# The early run and the floorplan check read the legal copy of the global
+# placement.
+echo "=== early, floorplan: make ci-early, make ci-floorplan (side by side)"
+make ci-early > build/ci/early.log 2>&1 &
 early_pid=$!
-make check-floorplan > build/ci/floorplan.log 2>&1 &
+make ci-floorplan > build/ci/floorplan.log 2>&1 &
 floorplan_pid=$!
 wait "$early_pid"
 report early $?

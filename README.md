@@ -178,9 +178,10 @@ make ci
 
 It runs the sign-off command's lock, design, bench (with the unit testbenches
 of the picker and the line receiver), mutants and coverage checks, and beside
-them the flow through detailed placement with its own checks of constraints,
-macros and supplies, the early sign-off run on the placed database, the
-floorplan and scan check, and the bench at an odd `SERVICES` (`make
+them the flow through global placement with its own checks of constraints,
+macros and supplies, the early sign-off run and the floorplan and scan check
+on a copy of the global placement that is legalized without repair
+(`flow/scripts/ci_legal.tcl`), and the bench at an odd `SERVICES` (`make
 bench-odd`).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views (GDS, LEF,
