@@ -28,7 +28,9 @@
 #  5. hold in both modes at both corners: rounds of one delay buffer before
 #     each endpoint short of hold (repair_timing's hold repair first only
 #     when ECO_HOLD_ITERATIONS is above zero);
-#  6. the new and reshaped cells legalized with every other cell locked;
+#  6. the clock root at the buffer size that gives the latest core_clk sink
+#     the earliest arrival, then the new and reshaped cells legalized with
+#     every other cell locked;
 #  7. incremental global routing, and in a third session detailed routing
 #     of the whole block from its guides;
 #  8. slew, setup and hold on the extraction of the new routes, by swaps
@@ -36,8 +38,7 @@
 #     from the second session's estimate (run R15: setup at SS from -17.4
 #     to -24.4 ps, 36 slew misses at SS where the estimate saw one);
 #  9. one buffer on each net still over its slew limit whose driver has no
-#     faster flavour, and the clock root at the size that the swap session
-#     chose, with a detailed route of their nets alone;
+#     faster flavour, with a detailed route of its two nets alone;
 # 10. the listed swaps made on the routed block as the route wrote it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -258,7 +259,7 @@ if {$eco_part eq "route"} {
   exit
 }
 
-# ---------------------------------------------------------------- buffers and clock root (fifth session)
+# ---------------------------------------------------------------- slew buffers (fifth session)
 
 # A net over its slew limit whose driver has no faster flavour (listed by
 # the swap session as a buffer row) gets one buffer halfway between its
@@ -271,14 +272,11 @@ if {$eco_part eq "route"} {
 # (a full route of the block took 1 h 48 min and 33 GB in run R15). The
 # block is written as 5_0_eco_patched.odb, with no extraction read, for the
 # apply session.
-# A resize row (the clock root, chosen by the swap session) changes a
-# cell's outline and pins, so it is made here too: the cell is resized in
-# place, legalized with the buffers, and its nets are routed with theirs.
-proc patch_rows {kind} {
+proc buffer_rows {} {
   set rows {}
   set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt]
   while {[gets $list_file line] >= 0} {
-    if {[string index $line 0] ne "#" && [lindex $line 0] eq $kind} {
+    if {[string index $line 0] ne "#" && [lindex $line 0] eq "buffer"} {
       lappend rows [lrange $line 1 end]
     }
   }
@@ -287,11 +285,10 @@ proc patch_rows {kind} {
 }
 
 if {$eco_part eq "patch"} {
-  set rows [patch_rows buffer]
-  set resize_rows [patch_rows resize]
-  if {![llength $rows] && ![llength $resize_rows]} {
+  set rows [buffer_rows]
+  if {![llength $rows]} {
     file copy -force $::env(RESULTS_DIR)/5_0_eco_routed.odb $::env(RESULTS_DIR)/5_0_eco_patched.odb
-    utl::info FLW 991 "No buffers or resizes listed; routed block passed on as 5_0_eco_patched.odb; apply session started"
+    utl::info FLW 991 "No slew buffers listed; routed block passed on as 5_0_eco_patched.odb; apply session started"
     next_session apply
     exit
   }
@@ -370,24 +367,7 @@ if {$eco_part eq "patch"} {
     incr index
   }
 
-  foreach row $resize_rows {
-    lassign $row inst_name from to
-    set inst [$block findInst $inst_name]
-    set master [[ord::get_db] findMaster $to]
-    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
-      utl::error FLW 988 "Resize $row does not match the routed block"
-    }
-    $inst swapMaster $master
-    lappend new_insts $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-    utl::info FLW 984 "Resized $inst_name from $from to $to"
-  }
-
-  # The buffers and resized cells alone are legalized.
+  # The buffers alone are legalized.
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
@@ -419,19 +399,19 @@ if {$eco_part eq "patch"} {
       incr guided
     }
   }
-  utl::info FLW 996 "Nets to route: $guided (nets of the buffers and resized cells: [dict size $touched])"
+  utl::info FLW 996 "Nets to route: $guided (nets of the slew buffers: [dict size $touched])"
   if {$guided != [dict size $touched]} {
-    utl::error FLW 999 "The nets to route are not the nets of the buffers and resized cells"
+    utl::error FLW 999 "The nets to route are not the nets of the slew buffers"
   }
   log_cmd detailed_route {*}[route_arguments 5_patch_drc.rpt]
   if {![design_is_routed]} {
-    utl::error FLW 997 "The patch's detailed route left unrouted nets"
+    utl::error FLW 997 "The slew buffers' detailed route left unrouted nets"
   }
   # The block keeps no guides, and the stock detailed-route step would stop
   # on it ('Global routing failed'), so eco.mk passes the routed block on by
   # a copy (run R17: a global route here did not give the guides back).
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_patched.odb
-  utl::info FLW 998 "Buffers and resized cells routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
+  utl::info FLW 998 "Slew buffers routed and written: $::env(RESULTS_DIR)/5_0_eco_patched.odb; apply session started"
   next_session apply
   exit
 }
@@ -452,7 +432,7 @@ if {$eco_part eq "apply"} {
       continue
     }
     lassign $line step name from to
-    if {$step in {buffer resize}} {
+    if {$step eq "buffer"} {
       continue
     }
     set inst [$block findInst $name]
@@ -767,6 +747,79 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 957 [format "Hold buffers: %d added, %d in all, %.2f%% of the standard-cell area" \
   $hold_added $hold_count [expr {100 * $hold_area / $cell_area}]]
+
+# ---------------------------------------------------------------- clock root
+
+# The tree step sizes the root before its repair hangs buffers on the
+# root's long net. On the routed block the root drives a few short edges,
+# and a smaller cell loads the clock multiplexer less: on run R18's final
+# block a BUFx12f in place of the BUFx24 made every core_clk sink 5.2 ps
+# earlier at SS, a shift of the whole tree that moves no skew. Each
+# candidate is timed here, and the root keeps the one that gives the latest
+# sink the earliest arrival with the slew at each of its loads within the
+# clock slew limit. Its new outline makes it a reshaped cell, so its two
+# nets are routed again with the others. It comes after every repair
+# command of the session, since a swap outside one leaves the estimator's
+# nets stale (EST-0104, above).
+set root_name       clock_trunk_root
+set root_candidates {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+set root_slew_limit 60.0
+
+proc latest_sink {sinks} {
+  set latest -1e9
+  foreach pin $sinks {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e9 && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+proc root_load_slew {root} {
+  set worst 0
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+set root [$block findInst $root_name]
+if {$root eq "NULL"} {
+  utl::error FLW 975 "Clock root $root_name not in the block"
+}
+set root_sinks {}
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend root_sinks $pin
+  }
+}
+set root_master [$root getMaster]
+set root_best   $root_master
+set root_first  [latest_sink $root_sinks]
+set root_latest $root_first
+foreach name $root_candidates {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq $root_master} {
+    continue
+  }
+  $root swapMaster $master
+  set latest [latest_sink $root_sinks]
+  set slew [root_load_slew $root]
+  utl::info FLW 976 [format "Clock root as %s: latest core_clk sink %.1f ps, slew at its loads %.1f ps" \
+    $name $latest $slew]
+  if {$latest < $root_latest && $slew <= $root_slew_limit} {
+    set root_best $master
+    set root_latest $latest
+  }
+}
+$root swapMaster $root_best
+utl::info FLW 977 [format "Clock root %s: %s, latest core_clk sink %.1f ps (%.1f ps as %s)" \
+  $root_name [$root_best getName] $root_latest $root_first [$root_master getName]]
+report_stage "root"
 
 # ---------------------------------------------------------------- placement
 

@@ -19,13 +19,11 @@
 #     (cone passes); then every such logic cell on the
 #     worst path to each such endpoint, in passes;
 #  3. hold: on the worst path to each endpoint short of hold at any corner,
-#     the logic cell with the most setup room takes a slower flavour;
-#  4. clock root: the buffer size that gives the latest core_clk sink the
-#     earliest arrival is listed for a resize.
+#     the logic cell with the most setup room takes a slower flavour.
 # A net over its slew limit whose driver has no faster flavour, and a long
 # one-load net on the worst path of an endpoint still within the setup
 # margin, are listed for a buffer, which the patch session of eco.tcl
-# inserts and routes, as it resizes the clock root.
+# inserts and routes.
 
 # Hold target and the setup room that a hold swap must leave, ps
 set swap_hold_target 3.0
@@ -444,85 +442,11 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 }
 report_stage "hold"
 
-# ---------------------------------------------------------------- 4. clock root
-
-# The root's size is set at the tree step, before the tree's repair hangs
-# buffers on its long net. On the routed block it drives a few short edges,
-# and a smaller cell loads the clock multiplexer less: on run R18's final
-# block a BUFx12f in place of the BUFx24 made every core_clk sink 5.2 ps
-# earlier at SS, which is a shift of the whole tree and moves no skew. Each
-# candidate is timed here, and the one that gives the latest sink the
-# earliest arrival, with the slew at every load of the root within the
-# clock slew limit, is listed for the patch session, which resizes it and
-# routes its two nets again.
-set root_name       clock_trunk_root
-set root_candidates {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
-set root_slew_limit 60.0
-
-proc latest_sink {sinks} {
-  set latest -1e9
-  foreach pin $sinks {
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time] && abs($time) < 1e9 && $time > $latest} {
-      set latest $time
-    }
-  }
-  return $latest
-}
-
-proc root_load_slew {root} {
-  set worst 0
-  set net [[$root findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [pin_by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-  }
-  return $worst
-}
-
-set root [$block findInst $root_name]
-if {$root eq "NULL"} {
-  utl::error FLW 975 "Clock root $root_name not in the routed block"
-}
-set root_sinks {}
-foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend root_sinks $pin
-  }
-}
-set root_master [$root getMaster]
-set root_best   $root_master
-set root_latest [latest_sink $root_sinks]
-set root_first  $root_latest
-foreach name $root_candidates {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL" || $master eq $root_master} {
-    continue
-  }
-  $root swapMaster $master
-  set latest [latest_sink $root_sinks]
-  set slew [root_load_slew $root]
-  utl::info FLW 976 [format "Clock root as %s: latest core_clk sink %.1f ps, root load slew %.1f ps" \
-    $name $latest $slew]
-  if {$latest < $root_latest && $slew <= $root_slew_limit} {
-    set root_best $master
-    set root_latest $latest
-  }
-}
-$root swapMaster $root_master
-if {$root_best ne $root_master} {
-  lappend swap_log [list resize $root_name [$root_master getName] [$root_best getName]]
-}
-utl::info FLW 977 [format "Clock root %s listed as %s: latest core_clk sink %.1f ps, %.1f ps before" \
-  $root_name [$root_best getName] $root_latest $root_first]
-
 # ---------------------------------------------------------------- result
 
-utl::info FLW 979 "Swaps: [swaps_of slew] slew, [swaps_of setup] setup, [swaps_of hold] hold; buffers: [swaps_of buffer]; resized: [swaps_of resize]"
+utl::info FLW 979 "Swaps: [swaps_of slew] slew, [swaps_of setup] setup, [swaps_of hold] hold; slew buffers: [swaps_of buffer]"
 set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt w]
-puts $list_file "# step instance from to; buffer net driver buffer-cell; resize instance from to (written by flow/scripts/eco_swap.tcl)"
+puts $list_file "# step instance from to; or: buffer net driver buffer-cell (written by flow/scripts/eco_swap.tcl)"
 foreach row $swap_log {
   puts $list_file $row
 }
