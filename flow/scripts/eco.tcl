@@ -757,7 +757,9 @@ utl::info FLW 957 [format "Hold buffers: %d added, %d in all, %.2f%% of the stan
 # earlier at SS, a shift of the whole tree that moves no skew. Each
 # candidate is timed here, and the root keeps the one that gives the latest
 # sink the earliest arrival with the slew at each of its loads within the
-# clock slew limit. Its new outline makes it a reshaped cell, so its two
+# clock slew limit. The arrivals are the latest over the session's scenes
+# in the flow constraints, not the clock check's insertion, and only their
+# differences are used. Its new outline makes it a reshaped cell, so its two
 # nets are routed again with the others. It comes after every repair
 # command of the session, since a swap outside one leaves the estimator's
 # nets stale (EST-0104, above).
@@ -809,7 +811,7 @@ foreach name $root_candidates {
   $root swapMaster $master
   set latest [latest_sink $root_sinks]
   set slew [root_load_slew $root]
-  utl::info FLW 976 [format "Clock root as %s: latest core_clk sink %.1f ps, slew at its loads %.1f ps" \
+  utl::info FLW 976 [format "Clock root as %s: latest core_clk sink arrival %.1f ps, slew at its loads %.1f ps" \
     $name $latest $slew]
   if {$latest < $root_latest && $slew <= $root_slew_limit} {
     set root_best $master
@@ -817,7 +819,7 @@ foreach name $root_candidates {
   }
 }
 $root swapMaster $root_best
-utl::info FLW 977 [format "Clock root %s: %s, latest core_clk sink %.1f ps (%.1f ps as %s)" \
+utl::info FLW 977 [format "Clock root %s: %s, latest core_clk sink arrival %.1f ps (%.1f ps as %s)" \
   $root_name [$root_best getName] $root_latest $root_first [$root_master getName]]
 report_stage "root"
 
