@@ -41,12 +41,20 @@ scheduled macro offset are met. The other own checks pass, and the hand-off
 views read back within their tolerance. Timing and power that rest on the macros'
 typical-only views are estimates.
 
-Release 1.0 has not been made. It needs `make signoff` from a clean
-checkout, about eight and a half hours end to end (synthesis 10 min,
-placement 34, tree and shift hold 37, global route with repair 78, detailed
-route 101, ECO stage about 3 h with its full reroute, final steps 20, views
-40, sign-off 100 to 180), longer than one working session. The flow goals
-keep the dates of unchanged sources between checkouts
+Release 1.0 has not been made. Its candidate, run R19, runs the goals of
+`make signoff` one at a time from a clean checkout: synthesis, placement
+and the clock tree ran with the flow sources of commit `c29b7d4`, and
+global routing at `8de6aca`, which differs from it in the ECO scripts
+alone. Detailed routing and the ECO stage follow with the ECO scripts of
+commit `1e9f561`, which sizes the clock root again
+(`runs/r19_clock_root.rst`; on run R18's block a `BUFx12f` root took the
+latest `core_clk` sink from 351.6 to 346.4 ps at SS, an estimate on the old
+routes). No figure of run R19 is given yet. A clean `make signoff` takes
+about eight and a half hours end to end (synthesis 10 min, placement 34,
+tree and shift hold 37, global route with repair 78, detailed route 101,
+ECO stage about 3 h with its full reroute, final steps 20, views 40,
+sign-off 100 to 180), longer than one working session. The flow goals keep
+the dates of unchanged sources between checkouts
 (`scripts/source_dates.py`), so such a run can resume in a later session
 from the stages already built.
 
@@ -109,9 +117,11 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   runs R16 and R17). The trunk nets are not held to M6 and M7 as the plan
   says, because the global router
   takes one layer range for all clock nets, and the longest trunk wire
-  takes 48 ps. A reroute of the trunk alone, as the patch session routes
-  nets, was not tried; it would move the east branch's arrival, and with it
-  hold, at both corners.
+  takes 48 ps. The fourth attempt sizes the clock root in the ECO stage's
+  repair session (commit `82a1c42`); its routed figure comes from run R19.
+  A reroute of the trunk alone by the patch session was not tried: the
+  patch session's route of the root's two nets did not converge (14
+  violations after 43 minutes, `runs/r19_clock_root.rst`).
 - The worst hold slack is 4.8 ps at FF (a scan input inside the picker),
   which leaves little margin at the integrating level (integration
   datasheet, hold budget).
@@ -128,8 +138,11 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   budget).
 - The shift-mode hold cuts are proved on the netlist with the TT Liberty
   functions only.
-- CI takes about an hour, against an aim of 20 minutes; placement (global
-  18 min, detailed 10 min) and synthesis (9 min) take most of it.
+- CI takes longer than its aim of 20 minutes. Since commit `d993e76` it
+  stops at global placement, and a local run of `.ci/run` on a clean clone
+  of that commit took 40 min 35 s while a detailed route shared the
+  machine (it took about an hour before). Global placement (17 min) and
+  synthesis (12 min) take most of it.
 
 ## RTL freeze
 
