@@ -142,10 +142,10 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    fanned out through about 300 ps of    the write valid and bank in     ``bank_collide``); runs R3
                    buffers into every service's bank     each group of 16, loaded from   to R5
                    skip in the grant loop (-91.4 ps).    the request one edge early.
-   L2    serious   The macros need 50 ps of hold on      Macro clocks taken off the      own clock check (open:
-                   every input at FF. On one tree with   register tree and given a       offsets of -16 to -49 ps
-                   the registers, each macro input       placed tree of their own,       achieved, record R6)
-                   needs several hold buffers.           scheduled 70 ps early.
+   L2    serious   The macros need 50 ps of hold on      Macro clocks taken off the      own clock check, run R18
+                   every input at FF. On one tree with   register tree and given a       (every offset within its
+                   the registers, each macro input       placed tree of their own,       window at SS and FF)
+                   needs several hold buffers.           scheduled early by group.
    C1    major     The take of a grant had no defined    A take is flagged at its grant  bench (all runs with
                    edge, so the credit sum could count   edge and subtracted one edge    credit grants, ``gap``,
                    one grant twice and miss the next.    later. The specification lists  ``workload``)
