@@ -23,7 +23,14 @@ step() {
   tail -n 15 "build/signoff/own/$name.log"
 }
 
-step signoff     signoff run signoff/cashmere_bwa.toml --record --out build/signoff/cashmere_bwa
+# SIGNOFF_RELEASE=1 applies the release bars in the same run, so that the
+# release's recorded run is this one.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  flags="--release --record"
+else
+  flags="--record"
+fi
+step signoff     signoff run signoff/cashmere_bwa.toml $flags --out build/signoff/cashmere_bwa
 step scan_shift  make scan-shift
 step four_state  make four-state
 step clock_check make clock-check

@@ -200,7 +200,9 @@ bench-odd`).
 `make signoff` rebuilds the layout to GDS and the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC and clock schedule in
 `build/handoff/`, read back against the block's own timing), then runs
-`signoff run` with `--record` and the own checks: scan shift simulation
+`signoff run` with `--record` (with `SIGNOFF_RELEASE=1`, `--release
+--record`, which applies the release bars in the same run) and the own
+checks: scan shift simulation
 through every chain, four-state simulation after each reset, the clock
 check, the cell-share check and the proof of the shift-mode hold cuts. It
 takes hours and runs outside CI. Other targets are `make bench`,
