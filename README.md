@@ -124,7 +124,12 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   violations after 43 minutes, `runs/r19_clock_root.rst`).
 - The worst hold slack is 4.8 ps at FF (a scan input inside the picker),
   which leaves little margin at the integrating level (integration
-  datasheet, hold budget).
+  datasheet, hold budget), where flat timing can read a block's inner hold
+  a few ps worse than the block alone. A scratch session on run R18's final
+  block (FF, `func`, its SPEF) found 32 endpoints within 8 ps of hold: 30
+  scan inputs and two inputs of one bank's write data. The worst one sits
+  behind an RVT hold buffer, which has no slower flavour for the swap
+  session, and the ECO stage does not yet add buffers there.
 - The repair after global routing is bounded at 150 iterations.
 - The critical class of the picker cannot be raised from the ports
   (specification, section 4.2), so its mutant survives. The sign-off
