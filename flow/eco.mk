@@ -41,28 +41,56 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 
-.PHONY: eco
+# The three chains of ECO sessions (flow/scripts/eco.tcl) are make steps of
+# their own, each ending in a database, so that a make stopped in a later
+# chain goes on from the last database written: setup and repair (about an
+# hour), the detailed route of the whole block (about two hours), and the
+# swaps, slew buffers and applied swaps (about an hour and a half). The
+# databases between the steps are removed once the GDS is written; being
+# secondary, they are not rebuilt while the GDS is newer than the routed
+# block and the sources.
+ECO_REPAIRED := $(FINAL_STAGE)/5_0_eco_repair.odb
+ECO_ROUTED   := $(FINAL_STAGE)/5_0_eco_routed.odb
+ECO_APPLIED  := $(FINAL_STAGE)/5_1_grt.odb
+.SECONDARY: $(ECO_REPAIRED) $(ECO_ROUTED) $(ECO_APPLIED)
+
+.PHONY: eco eco-routed
 
 eco: $(FINAL_STAGE)/6_final.gds
+
+# The ECO block routed, for a make that has to stop before the swaps
+eco-routed: $(ECO_ROUTED)
 
 # The stage starts from the routed block and its constraints.
 $(FLOW_STAGE)/5_route.odb: $(SHIFT_HOLD) FORCE
 	$(ORFS) $@ $(FLOW_STAGE)/5_route.sdc
 
-# The stock steps from detailed routing on run unconditionally, because the
-# folder's earlier stages are not built by ORFS's own rules.
-$(FINAL_STAGE)/6_final.gds: $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
+$(ECO_REPAIRED): $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	rm -rf $(FINAL_STAGE) $(ECO_LOGS)
 	mkdir -p $(FINAL_STAGE) $(ECO_LOGS)
 	cp $(FLOW_STAGE)/5_route.odb $(FINAL_STAGE)/5_route_pre_eco.odb
 	cp $(FLOW_STAGE)/5_route.sdc $(FINAL_STAGE)/5_1_grt.sdc
 	cp $(FLOW_STAGE)/1_2_yosys.v $(FLOW_STAGE)/1_2_yosys.sdc $(FINAL_STAGE)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_repair ECO_PART=setup ECO_LAST=repair
+
+$(ECO_ROUTED): $(ECO_REPAIRED)
+	rm -f $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_route ECO_PART=route ECO_LAST=route
+
+$(ECO_APPLIED): $(ECO_ROUTED)
+	rm -f $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_swap ECO_PART=swap ECO_LAST=apply
+
+# The stock steps from detailed routing on run unconditionally, because the
+# folder's earlier stages are not built by ORFS's own rules.
+$(FINAL_STAGE)/6_final.gds: $(ECO_APPLIED)
 	cp $(FINAL_STAGE)/5_1_grt.odb $(FINAL_STAGE)/5_2_route.odb
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 	rm -f $(FINAL_STAGE)/5_route_pre_eco.odb $(FINAL_STAGE)/5_0_eco_setup.odb \
-	  $(FINAL_STAGE)/5_0_eco_repair.odb $(FINAL_STAGE)/5_0_eco_routed.odb \
-	  $(FINAL_STAGE)/5_0_eco_patched.odb \
+	  $(ECO_REPAIRED) $(ECO_ROUTED) $(FINAL_STAGE)/5_0_eco_patched.odb \
 	  $(FINAL_STAGE)/eco_extracted.spef $(FINAL_STAGE)/eco_routed.spef

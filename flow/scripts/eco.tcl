@@ -5,10 +5,12 @@
 # Run through the ORFS 'run' target (eco.mk) on a copy of the routed block,
 # 5_route_pre_eco.odb, in a results folder of its own. It writes 5_1_grt.odb
 # and 5_1_grt.sdc there, for the stock fill and final steps.
-# Four sessions: the first (steps 1 to 3) extracts and swaps, writes
+# Six sessions: the first (steps 1 to 3) extracts and swaps, writes
 # 5_0_eco_setup.odb and starts the second (steps 4 to 7) on it, which reads
 # the same extraction again and writes 5_0_eco_repair.odb for the third,
-# the detailed route (step 7). The fourth extracts the routed block and
+# the detailed route (step 7), which writes 5_0_eco_routed.odb. eco.mk starts
+# the first, the third and the fourth as make steps of their own, so that a
+# make stopped between them goes on from the last database written. The fourth extracts the routed block and
 # trims it by threshold-voltage swaps alone (step 8, eco_swap.tcl), which it
 # lists; the fifth buffers the nets over their slew limit whose driver has
 # no faster flavour and routes those nets alone (step 9), and the sixth
@@ -62,12 +64,26 @@ if {$eco_part ni {setup repair route swap patch apply}} {
   error "eco.tcl: ECO_PART must be setup, repair, route, swap, patch or apply, got '$eco_part'"
 }
 
-# Starts the next session on this script, with its output in this log
+# The last part that this chain of sessions runs (ECO_LAST): eco.mk starts
+# the chain three times, so that each of its results is a database that a
+# later make can start from (setup to repair, route, swap to apply).
+set eco_parts {setup repair route swap patch apply}
+set eco_last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : "apply"}]
+if {$eco_last ni $eco_parts || [lsearch $eco_parts $eco_last] < [lsearch $eco_parts $eco_part]} {
+  error "eco.tcl: ECO_LAST must be a part of $eco_parts not before ECO_PART '$eco_part', got '$eco_last'"
+}
+
+# Starts the next session on this script, with its output in this log,
+# unless this session's part is the chain's last.
 # This script's path, kept here: called from a sourced file (eco_swap.tcl),
 # [info script] names that file, and run R17's patch session started
 # eco_swap.tcl in its place.
 set eco_script [file normalize [info script]]
 proc next_session {part} {
+  if {$::eco_part eq $::eco_last} {
+    utl::info FLW 949 "ECO part $::eco_part is the last of this chain; $part is left to the next make step"
+    return
+  }
   set ::env(ECO_PART) $part
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   exec $openroad -exit -no_init -threads 8 -no_splash $::eco_script >@ stdout 2>@ stderr
@@ -254,7 +270,7 @@ if {$eco_part eq "route"} {
     utl::error FLW 969 "The ECO's detailed route left unrouted nets"
   }
   log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
-  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; swap session started"
+  utl::info FLW 956 "ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb; swap session next"
   next_session swap
   exit
 }
@@ -891,5 +907,5 @@ foreach net [$block getNets] {
 utl::info FLW 955 "Nets on changed cells: [dict size $touched]; signal nets without wires: $open_nets of $signal_nets"
 
 log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_repair.odb
-utl::info FLW 964 "ECO repair written: $::env(RESULTS_DIR)/5_0_eco_repair.odb; route session started"
+utl::info FLW 964 "ECO repair written: $::env(RESULTS_DIR)/5_0_eco_repair.odb; route session next"
 next_session route

@@ -213,7 +213,9 @@ check, the cell-share check and the proof of the shift-mode hold cuts. It
 takes hours and runs outside CI. Other targets are `make bench`,
 `make model`, `make place`, `make cts` (the tree, then hold repair in the
 shift mode), `make grt`, `make route`, `make eco` (the ECO stage on the
-routed block, to its GDS), `make final`, `make views`,
+routed block, to its GDS, in three make steps that each end in a database:
+repair, route, swaps; `make eco-routed` stops after the second),
+`make final`, `make views`,
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
@@ -225,7 +227,7 @@ judge another database.
 
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
-`route`, `eco`, `final`, `views`, `signoff`), and `bench-odd` and
+`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`), and `bench-odd` and
 `bench-odd-bad`, whose bench build is also kept by date, start by setting
 each tracked source under `rtl/`, `flow/`, `scripts/` and `signoff/`,
 `design.json`, `Makefile` and the `.mk` files back to its date in
