@@ -21,6 +21,8 @@ ECO_SLEW_MARGIN  ?= 20
 # runs only above 0 (flow/scripts/eco.tcl)
 ECO_SETUP_PASSES ?= 8
 ECO_HOLD_ITERATIONS ?= 0
+# Threads of every detailed route: the base flow's and the ECO sessions'
+ROUTE_THREADS := 12
 
 # The thread count is pinned, as in eco.tcl, so that a run repeats exactly.
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -37,7 +39,8 @@ ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
-  ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS)
+  ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) \
+  ECO_ROUTE_THREADS=$(ROUTE_THREADS)
 
 ECO_SOURCES := flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_swap.tcl
 
@@ -61,9 +64,17 @@ eco: $(FINAL_STAGE)/6_final.gds
 # The ECO block routed, for a make that has to stop before the swaps
 eco-routed: $(ECO_ROUTED)
 
-# The stage starts from the routed block and its constraints.
+# The stage starts from the routed block and its constraints. Global
+# routing and its repair run on the flow's eight threads; detailed routing
+# on ROUTE_THREADS, as do the ECO route and patch sessions (eco.tcl). It is
+# the longest step of the flow, its memory is mostly the block's (33.1 GB
+# for the full ECO route of run R15 on eight threads, 33.6 GB for the patch
+# route of two nets in run R17), and twelve threads leave three of the
+# machine's fifteen cores free. Pinned like the rest, so that a run repeats
+# exactly.
 $(FLOW_STAGE)/5_route.odb: $(SHIFT_HOLD) FORCE
-	$(ORFS) $@ $(FLOW_STAGE)/5_route.sdc
+	$(ORFS) $(FLOW_STAGE)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $@ $(FLOW_STAGE)/5_route.sdc
 
 $(ECO_REPAIRED): $(FLOW_STAGE)/5_route.odb $(ECO_SOURCES)
 	rm -rf $(FINAL_STAGE) $(ECO_LOGS)

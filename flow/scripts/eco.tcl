@@ -46,8 +46,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
-# Pinned, as NUM_CORES in eco.mk, so that a run repeats exactly
-set_thread_count 8
+# Pinned, as NUM_CORES and ROUTE_THREADS in eco.mk, so that a run repeats
+# exactly: the sessions that route in detail (route, patch) on
+# ECO_ROUTE_THREADS, the others on eight
+set eco_threads 8
+if {[info exists ::env(ECO_PART)] && $::env(ECO_PART) in {route patch}} {
+  set eco_threads $::env(ECO_ROUTE_THREADS)
+}
+set_thread_count $eco_threads
 
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
