@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_THREADS ?= 4
+HANDOFF_THREADS ?= 2
 HANDOFF_WORK     = $(abspath $(HANDOFF_DIR))/work
 
 # The sessions read the final database in $(FINAL_STAGE) and write only
@@ -30,22 +30,30 @@ read_back = set -o pipefail; $(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/rea
 # ---------------------------------------------------------------- views
 
 # One session a mode and corner, so that each timing view has its own
-# corner's delays.
+# corner's delays. The six sessions and the abstract's run side by side, on
+# HANDOFF_THREADS each; each writes its own files and log, and the goal
+# fails if any of them fails.
 views: final
 	@mkdir -p $(HANDOFF_DIR)
-	@for mode in $(VIEW_MODES); do \
+	@pids=""; names=""; \
+	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    $(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_view.tcl \
 	      RUN_LOG_NAME_STEM=timing_view_$${mode}_$${corner} \
-	      VIEW_MODE=$$mode VIEW_CORNER=$$corner > /dev/null \
-	      || { echo "views: see $(HANDOFF_WORK)/logs/timing_view_$${mode}_$${corner}.log"; exit 1; }; \
-	    echo "views: $(TOP)_$${mode}_$${corner}.lib"; \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner > /dev/null 2>&1 & \
+	    pids="$$pids $$!"; names="$$names timing_view_$${mode}_$${corner}"; \
 	  done; \
-	done
-	@$(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_lef.tcl \
-	  RUN_LOG_NAME_STEM=abstract_lef > /dev/null \
-	  || { echo "views: see $(HANDOFF_WORK)/logs/abstract_lef.log"; exit 1; }
-	@echo "views: $(TOP).lef"
+	done; \
+	$(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_lef.tcl \
+	  RUN_LOG_NAME_STEM=abstract_lef > /dev/null 2>&1 & \
+	pids="$$pids $$!"; names="$$names abstract_lef"; \
+	status=0; set -- $$names; \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "views: $$1 done"; \
+	  else echo "views: $$1 FAILED, see $(HANDOFF_WORK)/logs/$$1.log"; status=1; fi; \
+	  shift; \
+	done; \
+	exit $$status
 	cp $(FINAL_STAGE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FINAL_STAGE)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FINAL_STAGE)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
