@@ -143,11 +143,12 @@ The own checks' misses stand in `signoff/pending`. Other known weaknesses:
   budget).
 - The shift-mode hold cuts are proved on the netlist with the TT Liberty
   functions only.
-- CI takes longer than its aim of 20 minutes. Since commit `d993e76` it
-  stops at global placement, and a local run of `.ci/run` on a clean clone
-  of that commit took 40 min 35 s while a detailed route shared the
-  machine (it took about an hour before). Global placement (17 min) and
-  synthesis (12 min) take most of it.
+- CI is near its aim of 20 minutes, with little margin. Since commit
+  `d993e76` it stops at global placement; a local run of `.ci/run` on a
+  clean clone of commit `fdc41e1` (`CI=true`, empty `HOME`) took 18 min
+  41 s and passed all five steps, with the release candidate's placement
+  and tree steps on the same machine (40 min 35 s for `d993e76` while a
+  detailed route shared the machine).
 
 ## RTL freeze
 
