@@ -142,7 +142,7 @@ the bench run or sign-off run that covers it. Bench runs are named by their
                    fanned out through about 300 ps of    the write valid and bank in     ``bank_collide``); runs R3
                    buffers into every service's bank     each group of 16, loaded from   to R5
                    skip in the grant loop (-91.4 ps).    the request one edge early.
-   L2    serious   The macros need 50 ps of hold on      Macro clocks taken off the      own clock check, run R18
+   L2    serious   The macros need 50 ps of hold on      Macro clocks taken off the      own clock check, run R19
                    every input at FF. On one tree with   register tree and given a       (every offset within its
                    the registers, each macro input       placed tree of their own,       window at SS and FF)
                    needs several hold buffers.           scheduled early by group.

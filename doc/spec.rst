@@ -31,7 +31,7 @@ is built with ``SERVICES`` at 192, the accepted value that comes nearest to
 the planned cell count of about 52,000 (run record R1).
 
 The final block of run R15, at ``SERVICES`` 192, holds 80,585 placed cells
-(80,586 in run R18, with one slew buffer more).
+(80,586 in runs R18 and R19, with one slew buffer more).
 Of these, 68,325 are logic cells other than buffers and ties, and 9,619 of
 those are registers. Its synthesis gave 74,951 cells. Synthesis at 192 was
 already about 37% above the plan (run record R1), and no function was cut or
@@ -63,6 +63,8 @@ records, with the cause of the growth that each record names.
                                                 of the ECO stage
    final block            80,586        R18     one slew buffer of the ECO stage's
                                                 patch session
+   final block            80,586        R19     the same counts, rebuilt from an empty
+                                                build folder; clock root resized
    =====================  ============  ======  ==========================================
 
 2. Frame and buffer format
@@ -742,7 +744,10 @@ M4 to M7 as a whole, and no layer is fixed for the trunk nets alone.
 
 On the final block of run R15 the project's clock check measured the latest
 ``core_clk`` sink at 351.5 ps at SS, 1.5 ps over the limit, and at 244.7 ps
-at FF. The skew among flip-flops without an offset was 48.9 ps at SS and
+at FF. The ECO stage now sizes the tree's root buffer by the latest sink's
+arrival (a ``BUFx12f`` in place of the ``BUFx24``), and on the final block
+of run R19 the latest sink came at 345.7 ps at SS and 239.1 ps at FF, with
+skew 48.9 and 58.1 ps. The skew among flip-flops without an offset was 48.9 ps at SS and
 58.8 ps at FF, and every macro clock pin lay within the tolerance of its
 group at both corners (an estimate, since the macro views are typical
 only).

@@ -99,11 +99,103 @@ and hold at FF by +0.2 ps. The root stayed in place (``FIRM``), the
 placement check passed, and both root nets left the session with new
 guides and no wire. The log lines were reworded in commit ``1e9f561``.
 
+Run R19 from an empty build folder
+==================================
+
+The build folder of the earlier start of run R19 was lost with its
+machine before its detailed route ended. Run R19 was started again from an
+empty build folder, in a clean clone of commit ``be30f0d``, goal by goal
+(``make synth``, ``place``, ``cts``, ``grt``, ``route``), and its checkout
+was brought to commit ``d91ea61`` before the ECO stage (``make
+eco-routed``, ``make eco``, ``make final``, ``make views``). The flow
+sources changed between the two only in the ECO stage's make steps
+(``fdc41e1``: three steps, each ending in a database) and in the thread
+count of detailed routing (``58399a4``: twelve pinned threads, for the
+base route and for the ECO route and patch sessions), and the hand-off
+views in ``ad53319`` (sessions side by side). Times on the machine's 15
+cores, with a CI run beside the first twenty minutes:
+
+.. table:: Goals of run R19
+
+   ==========================  ============  ===================================================
+   Goal                        Time          Result
+   ==========================  ============  ===================================================
+   ``make synth``              4 min 49 s
+   ``make place``              17 min 17 s   global placement 443 s
+   ``make cts``                12 min 35 s   tree 531 s, then shift-mode hold
+   ``make grt``                31 min 40 s   overflow 0, usage 17.79%; repair 1,583 s
+   ``make route``              47 min 9 s    detailed route 45 min 42 s on 12 threads, 0 violations, peak 36.0 GB
+   ``make eco-routed``         73 min 27 s   repair sessions 33 min; ECO route 42 min 47 s, 0 violations, peak 34.4 GB
+   ``make eco``                32 min 48 s   swap, patch (10 min 9 s, 0 violations), apply, fill, final report, GDS
+   ``make final``              20 s          layout picture
+   ``make views``              13 min 24 s   READ-BACK PASS
+   ==========================  ============  ===================================================
+
+From ``make synth`` to the GDS the run took 3 h 40 min, against about
+seven and a half hours for the same goals in earlier sessions, on eight
+threads and with other runs beside them.
+
+The ECO stage's report lines (``func``, its flow constraints; the
+extraction of the routed block, then of the ECO route):
+
+.. code-block:: text
+
+   [INFO FLW-0950] before   func  slow  setup    -52.1 ps  TNS     -810.8 ps     90 failing  hold    18.5 ps     0 failing  slew  31  cap   0
+   [INFO FLW-0950] before   func  fast  setup    322.9 ps  TNS        0.0 ps      0 failing  hold     0.8 ps     0 failing  slew   1  cap   0
+   [INFO FLW-0961] Setup step: 322 cells swapped, 0 given their old footprint back
+   [INFO FLW-0957] Hold buffers: 59 added, 2162 in all, 1.51% of the standard-cell area
+   [INFO FLW-0977] Clock root clock_trunk_root: BUFx12f_ASAP7_75t_SL, latest core_clk sink arrival 461.8 ps (466.9 ps as BUFx24_ASAP7_75t_SL)
+   [INFO FLW-0950] root     func  slow  setup    -17.5 ps  TNS      -17.5 ps      1 failing  hold    18.7 ps     0 failing  slew   1  cap   0
+   [INFO FLW-0950] root     func  fast  setup    324.3 ps  TNS        0.0 ps      0 failing  hold     5.3 ps     0 failing  slew   0  cap   0
+   [INFO FLW-0950] routed   func  slow  setup    -22.6 ps  TNS      -22.6 ps      1 failing  hold    18.7 ps     0 failing  slew  36  cap   0
+   [INFO FLW-0950] routed   func  fast  setup    322.1 ps  TNS        0.0 ps      0 failing  hold     4.2 ps     0 failing  slew   0  cap   0
+   [INFO FLW-0984] Cone pass 0: 1 endpoints within 5 ps, 13617 cells in their fan-in, 515 to SLVT, worst 6.0 ps
+   [INFO FLW-0979] Swaps: 18 slew, 515 setup, 0 hold; slew buffers: 1
+   [INFO FLW-0990] Swaps applied to the routed block: 533
+
+The repair session's lines equal those of the trial on run R15's setup
+block above, so the base flow gave the same block as in run R15 up to its
+detailed route. The ECO route on twelve threads gave -22.6 ps at SS where
+run R15's on eight gave -24.4 ps, and the cone pass took the worst path to
++6.0 ps in the flow's view.
+
+Own checks on run R19's final block
+-----------------------------------
+
+Run in the release checkout after ``make views`` (``make clock-check``,
+``make cell-shares``, ``make scan-shift``, ``make four-state``, ``make
+shift-cuts``), all PASS:
+
+.. code-block:: text
+
+   Clock check, mode func, corner ss
+   core_clk insertion                   9462     297.1     345.7       350.0  PASS
+   core_clk skew, no offset             9441      43.8      48.9        80.0  PASS
+   core_clk macro_west offset              8     -42.8     -73.6    -79..-39  PASS
+   core_clk macro_center offset            4     -53.4     -77.5    -85..-45  PASS
+   core_clk macro_east offset              9     -33.3     -65.8    -69..-29  PASS
+   Clock check, mode func, corner ff
+   core_clk insertion                   9462     206.9     239.1       350.0  PASS
+   core_clk skew, no offset             9441      51.3      58.1        80.0  PASS
+   core_clk macro_west offset              8     -13.1     -36.9     -45..-5  PASS
+   core_clk macro_center offset            4     -39.1     -56.5    -68..-28  PASS
+   core_clk macro_east offset              9      -5.9     -31.8      -39..1  PASS
+   hold buffers, area                2162, 157.6 um2     1.51%       10%  PASS
+   SLVT cells, count                           10993    13.64%       25%  PASS
+   scan-shift PASS: 8 chains, 9603 flops, 1860 test_clk cycles, 5277 bits compared, 0 mismatches
+   four-state PASS: 3 resets, 967 core edges and 144 ring edges without an unknown control output
+   SHIFT CUTS PASS
+
+``core_clk`` insertion at SS is 345.7 ps, 4.3 ps within its limit and
+5.9 ps below run R18's 351.6 ps; the what-if on run R18's block had given
+346.4 ps. The fourth attempt meets the limit, and the insertion row is
+taken out of ``signoff/pending``.
+
 Open
 ====
 
-* The routed figure: the own clock check and the sign-off command on the
-  final block of run R19.
+* The sign-off command's figures of run R19's final block come from its
+  release run, ``make signoff`` with ``SIGNOFF_RELEASE=1``.
 * The patch session's route of a few changed nets converged for the one
   slew buffer of run R17 (2 nets, 0 violations, 41 minutes) but not here
   (4 nets with both clock nets of the root), which leaves the trunk

@@ -53,4 +53,7 @@ views is an estimate.
    R18   R15 routed ECO block, ECO    192       sign-off        +5.1       0            +4.8    0          0     80,586 routed    r18
          stage of ``ba0fc3e``, R17's
          patched block
+   R19   clean clone of ``be30f0d``,  192       sign-off        +6.0       0            +4.0    0          0     80,586 routed    r19
+         flow of ``d91ea61`` from                   groups
+         the ECO stage
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

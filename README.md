@@ -12,123 +12,109 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-The final block of run R18 passes the sign-off command:
-`signoff run signoff/cashmere_bwa.toml --record` gave **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). Release 1.0 has not been made, and one requirement that the
-command does not measure is still missed (below). The latest figures come from run R18
-(`runs/r18_register_swaps.rst`, figures of commit `16d07c2`): the routed
-ECO block of run R15 (`runs/r15_eco_routed.rst`) through the ECO stage of
-commit `ba0fc3e` (swap session with cone passes that also give SLVT to the
-picker's registers, a patch session that buffers the one slew net and
-routes that buffer's two nets alone, and the apply session), the stock
-fill, final report and GDS, the hand-off views and
-`signoff run signoff/cashmere_bwa.toml --record`. The patch session's
-block was that of run R17 (`runs/r17_cone_patch.rst`), built from the same
-routed block and the same buffer row. Nothing before the ECO route was run
-again in runs R16 to R18, so these figures do not come from one
-`make signoff` of a clean checkout.
+**Not signed off yet; release 1.0 has not been made.** The release
+candidate is run R19 (`runs/r19_clock_root.rst`): every goal of `make
+signoff` up to the hand-off views, from an empty build folder in a clean
+clone, with the flow sources of commit `d91ea61`. Synthesis to GDS took
+3 h 40 min and the views 13 min. Its release run, `SIGNOFF_RELEASE=1 make
+signoff` from a clean checkout (the views again, then `signoff run
+signoff/cashmere_bwa.toml --release --record` and the own checks, about
+two hours on the built folder), has not run yet. Until it does, the block
+is not signed off.
 
-Every check of the command passed, with no sign-off row left in
-`signoff/pending`. `func` setup at SS is met by 5.1 ps (it missed by
-11.3 ps in run R16 and by 4.7 ps in run R17), hold is met in both modes at
-every corner (worst +4.8 ps at FF), and no pin exceeds the signal slew limit
-(one pin in run R16, none since run R17 with the routed buffer). The requirement that
-the command does not measure and that is still missed is `core_clk`
-insertion at SS: 351.6 ps against 350 ps (own clock check), listed in
-`signoff/pending` with its three attempts and cause. Skew and every
-scheduled macro offset are met. The other own checks pass, and the hand-off
-views read back within their tolerance. Timing and power that rest on the macros'
-typical-only views are estimates.
+On run R19's final block the sign-off command was run by groups with
+`--only` (each with its own `--out`): slack, electrical, corners,
+parasitics, power, placement, structure, grid, macros, LVS, DRC and
+routing passed. The `goals` check of the layout group failed only because
+that group ran no bench and so had no throughput figure to judge; its
+die area, 91,435 um2, is within the 91,436 um2 goal. The clocks, SDC,
+constraint and exception checks had not ended when this was written.
+The function checks (lock, design, bench, mutants, coverage) passed in
+CI's run of the command on commit `fdc41e1`, whose RTL and bench are
+those of the candidate. The own checks pass on the final block, the
+`core_clk` insertion at SS among them: 345.7 ps against its 350 ps limit,
+met for the first time, with the clock root sized in the ECO stage (351.6
+ps in run R18; three earlier trees missed it). `signoff/pending` is gone.
+The hand-off views read back within their tolerance. Timing and power that
+rest on the macros' typical-only views are estimates.
 
-Release 1.0 has not been made. Its candidate, run R19, runs the goals of
-`make signoff` one at a time from a clean checkout: synthesis, placement
-and the clock tree ran with the flow sources of commit `c29b7d4`, and
-global routing at `8de6aca`, which differs from it in the ECO scripts
-alone. Detailed routing and the ECO stage follow with the ECO scripts of
-commit `1e9f561`, which sizes the clock root again
-(`runs/r19_clock_root.rst`; on run R18's block a `BUFx12f` root took the
-latest `core_clk` sink from 351.6 to 346.4 ps at SS, an estimate on the old
-routes). No figure of run R19 is given yet. A clean `make signoff` takes
-about eight and a half hours end to end (synthesis 10 min, placement 34,
-tree and shift hold 37, global route with repair 78, detailed route 101,
-ECO stage about 3 h with its full reroute, final steps 20, views 40,
-sign-off 100 to 180), longer than one working session. The flow goals keep
-the dates of unchanged sources between checkouts
-(`scripts/source_dates.py`), so such a run can resume in a later session
-from the stages already built.
+Run R18, on run R15's routed block through later ECO sessions, gave
+**SIGNOFF PASS** with `--record` (28 checks passed; record
+`runs/r18_register_swaps.rst`), but with `core_clk` insertion at SS over
+its limit (351.6 ps) and not from one `make signoff` of a clean checkout.
+
+The flow goals keep the dates of unchanged sources between checkouts
+(`scripts/source_dates.py`), so a later checkout of the same flow sources
+goes on from the stages already built, and the ECO stage goes on from the
+last of its three databases.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off of run R15 |
-| Power, workload | reported | 101.9 mW at SS, 85.3 mW of it in the macros (estimate) | sign-off of run R18 |
-| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | sign-off of run R18 |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | sign-off of run R18 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of run R18 |
-| Cell count | about 52,000 placed | 80,586 placed standard cells (80,585 in run R15, and the slew buffer; specification, section 1) | own cell-share check, run R18 |
-| Global routing | no overflow | 0 (usage 17.8%) | run R15 |
-| Detailed routing and DRC | clean | 0 router violations in the ECO route (run R15) and in the patch route (run R17); DRC clean in the deck's 192 drawn windows (159,202 markers in 16 rules that stock blocks also break are not judged); routing: 0 opens, shorts or rule violations of 84,021 signal nets | sign-off of run R18 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off of run R18 |
-| Setup, `func` | met | +5.1 ps at SS, +203.6 ps at TT, +312.4 ps at FF | sign-off of run R18 |
-| Hold, `func` | met | +18.2 ps at SS, +11.4 ps at TT, +4.8 ps at FF | sign-off of run R18 |
-| Setup and hold, `shift` | met | setup +969.5 ps at SS; hold +18.2 ps at SS, +11.4 ps at TT, +4.8 ps at FF | sign-off of run R18 |
-| Signal slew | at most 0.32 ns | no pin over, both modes, every corner | sign-off of run R18 |
-| Clock slew | at most 60 ps at TT | 48.4 ps at TT, 0 of 9,619 clock pins over | sign-off of run R18 |
-| core_clk insertion delay | at most 350 ps | 351.6 ps at SS (open), 244.7 ps at FF | own clock check, run R18 |
-| Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.8 ps at FF | own clock check, run R18 |
-| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -43.4 to -74.2, -53.0 to -77.9 and -32.9 to -65.7 ps; FF -13.6 to -37.3, -39.0 to -56.7 and -5.8 to -31.7 ps (west, centre, east) | own clock check, run R18 |
-| Static IR drop per rail | at most 3% | 1.83% VDD, 2.00% VSS at SS (estimate) | sign-off of run R18 |
-| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off of run R18 |
-| Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R18 |
-| SLVT cells | at most 25% | 13.75% | own cell-share check, run R18 |
-| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R18 |
-| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R18 |
-| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R18 |
-| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance (largest difference 2.54 ps, a clock-to-output) | `make views`, run R18 |
+| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, CI's sign-off function run of `fdc41e1` |
+| Power, workload | reported | 101.9 mW at SS, 85.3 mW of it in the macros (estimate) | sign-off power group, run R19 |
+| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | CI's sign-off function run of `fdc41e1` |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | CI's sign-off function run of `fdc41e1` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | CI's sign-off function run of `fdc41e1` |
+| Cell count | about 52,000 placed | 80,586 placed standard cells (specification, section 1) | own cell-share check, run R19 |
+| Global routing | no overflow | 0 (usage 17.79%) | `make grt`, run R19 |
+| Detailed routing and DRC | clean | 0 router violations in the base route, the ECO route and the patch route; DRC clean in the deck's 192 drawn windows (159,119 markers in 16 rules that stock blocks also break are not judged); routing: 0 opens, shorts or rule violations | flow logs and sign-off layout group, run R19 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off layout group, run R19 |
+| Setup, `func` | met | +6.0 ps at SS, +204.0 ps at TT, +312.9 ps at FF | sign-off timing group, run R19 |
+| Hold, `func` | met | +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off timing group, run R19 |
+| Setup and hold, `shift` | met | setup +969.9 ps at SS; hold +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off timing group, run R19 |
+| Signal slew | at most 0.32 ns | no pin over, both modes, every corner (worst 0.3125 ns at SS) | sign-off timing group, run R19 |
+| Clock slew | at most 60 ps at TT | not yet measured on run R19 (48.4 ps at TT in run R18) | sign-off clocks check, run R18 |
+| core_clk insertion delay | at most 350 ps | 345.7 ps at SS, 239.1 ps at FF | own clock check, run R19 |
+| Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.1 ps at FF | own clock check, run R19 |
+| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -42.8 to -73.6, -53.4 to -77.5 and -33.3 to -65.8 ps; FF -13.1 to -36.9, -39.1 to -56.5 and -5.9 to -31.8 ps (west, centre, east) | own clock check, run R19 |
+| Static IR drop per rail | at most 3% | 1.84% VDD, 2.00% VSS at SS (estimate) | sign-off power group, run R19 |
+| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off layout group, run R19 |
+| Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R19 |
+| SLVT cells | at most 25% | 13.64% | own cell-share check, run R19 |
+| Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R19 |
+| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R19 |
+| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R19 |
+| Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance (largest difference 2.54 ps, a clock-to-output) | `make views`, run R19 |
 
-Rows that name run R15 are figures that the ECO swaps and the one buffer
-of runs R16 to R18 do not change (the function checks read the RTL, and no
-global route was run again). The sign-off of run R18 ran on the tree of
-commit `16d07c2`, whose flow and constraints are those of `ba0fc3e`.
+Run R19's figures come from the checkout of commit `d91ea61` (flow sources
+of the ECO stage and after) on the block built there; the sign-off groups
+are runs of `signoff run signoff/cashmere_bwa.toml --only ...` on that
+block, not its release run. The function checks read the RTL and bench,
+which commit `fdc41e1` shares with the candidate. The worst paths are in
+`runs/r19_worst_paths.rst`.
 
-The own checks' misses stand in `signoff/pending`. Other known weaknesses:
+No own check misses, so `signoff/pending` is gone. Known weaknesses:
 
-- The run that gave these figures took the ECO stage's routed block from
-  run R15 and its patched block from run R17's trial of the patch session.
-  The chained stage (swap, patch and apply sessions run by `make eco`) has
-  not run end to end: its first chained patch session failed on a fault
-  that is fixed (`4a7b04c`), and the fill step's copy of the routed block
-  (`cfaf9e7`) ran by hand in runs R17 and R18.
+- The sign-off command has not run in full on run R19's block; its release
+  run is still to come (status above).
 - The setup-buffer step of the swap session (a buffer on a long one-load
-  net of a path still short of setup) listed nothing in run R18. It has run
-  once, in a scratch session on run R17's swapped block, where it listed
-  the two expected nets (53.5 and 26.6 ps of wire); no setup buffer has yet
-  been inserted and routed.
+  net of a path still short of setup) listed nothing in runs R18 and R19,
+  since no endpoint was left within the margin. It has run once, in a
+  scratch session on run R17's swapped block, where it listed the two
+  expected nets (53.5 and 26.6 ps of wire); no setup buffer has yet been
+  inserted and routed.
 - The ECO stage's first detailed route still takes every signal wire off
-  and routes the block again (1 h 48 min in run R15). The patch session
-  shows that a route of the changed nets alone works here (2 nets, 41 min,
-  0 violations, run R17); the repair and hold-pad steps before the first
-  route do not use it yet.
+  and routes the block again (42 min 47 s on twelve threads in run R19).
+  The patch session shows that a route of the changed nets alone works
+  here (2 nets, 0 violations, 10 min 9 s in run R19); the repair and
+  hold-pad steps before the first route do not use it yet.
 - A repair with buffering on the routed block (`repair_timing`) failed in
   the tool three times (`RSZ-0074`, then a crash in the global router's
-  callback), so setup is met by threshold-voltage swaps: 601 of them in the
-  grant loop's fan-in in run R18, 152 of them registers.
-- `core_clk` insertion at SS misses by 1.6 ps (351.6 ps; 351.5 ps in
-  runs R16 and R17). The trunk nets are not held to M6 and M7 as the plan
-  says, because the global router
-  takes one layer range for all clock nets, and the longest trunk wire
-  takes 48 ps. The fourth attempt sizes the clock root in the ECO stage's
-  repair session (commit `82a1c42`); its routed figure comes from run R19.
-  A reroute of the trunk alone by the patch session was not tried: the
-  patch session's route of the root's two nets did not converge (14
-  violations after 43 minutes, `runs/r19_clock_root.rst`).
-- The worst hold slack is 4.8 ps at FF (a scan input inside the picker),
-  which leaves little margin at the integrating level (integration
-  datasheet, hold budget), where flat timing can read a block's inner hold
-  a few ps worse than the block alone. A scratch session on run R18's final
-  block (FF, `func`, its SPEF) found 32 endpoints within 8 ps of hold: 30
-  scan inputs and two inputs of one bank's write data. The worst one sits
-  behind an RVT hold buffer, which has no slower flavour for the swap
+  callback), so setup is met by threshold-voltage swaps: in run R19, 322
+  cells before the ECO route and 515 in the grant loop's fan-in after it.
+- The trunk nets are not held to M6 and M7 as the plan says, because the
+  global router takes one layer range for all clock nets; the longest
+  trunk wire takes about 48 ps. `core_clk` insertion at SS meets its limit
+  without that (345.7 ps, 4.3 ps to spare), after a root sized in the ECO
+  stage (`runs/r19_clock_root.rst`).
+- The worst hold slack is 4.0 ps at FF (a scan input inside the picker,
+  whose capture clock comes from another tap column 60.6 ps later), which
+  leaves little margin at the integrating level (integration datasheet,
+  hold budget), where flat timing can read a block's inner hold a few ps
+  worse than the block alone. A scratch session on run R18's final block
+  (FF, `func`, its SPEF) found 32 endpoints within 8 ps of hold: 30 scan
+  inputs and two inputs of one bank's write data. The worst one sits
+  behind RVT hold buffers, which have no slower flavour for the swap
   session, and the ECO stage does not yet add buffers there.
 - The repair after global routing is bounded at 150 iterations.
 - The critical class of the picker cannot be raised from the ports
