@@ -23,10 +23,11 @@ step() {
   tail -n 15 "build/signoff/own/$name.log"
 }
 
-# SIGNOFF_RELEASE=1 applies the release bars in the same run, so that the
-# release's recorded run is this one.
+# SIGNOFF_RELEASE=1 applies the release bars instead of writing the record:
+# a release compares its figures with the committed runs/signoff.csv, and
+# the command refuses --release and --record in one run.
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  flags="--release --record"
+  flags="--release"
 else
   flags="--record"
 fi

@@ -18,8 +18,10 @@ signoff` up to the hand-off views, from an empty build folder in a clean
 clone, with the flow sources of commit `d91ea61`. Synthesis to GDS took
 3 h 40 min and the views 13 min. Its release run, `SIGNOFF_RELEASE=1 make
 signoff` from a clean checkout (the views again, then `signoff run
-signoff/cashmere_bwa.toml --release --record` and the own checks, about
-two hours on the built folder), has not run yet. Until it does, the block
+signoff/cashmere_bwa.toml --release` and the own checks, about
+two hours on the built folder), has not run yet. Its first start stopped
+at once: the command refuses `--release` and `--record` in one run, which
+`make signoff` asked for; it now passes `--release` alone. Until it does, the block
 is not signed off.
 
 On run R19's final block the sign-off command was run by groups with
@@ -192,9 +194,9 @@ bench-odd`).
 `make signoff` rebuilds the layout to GDS and the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC and clock schedule in
 `build/handoff/`, read back against the block's own timing), then runs
-`signoff run` with `--record` (with `SIGNOFF_RELEASE=1`, `--release
---record`, which applies the release bars in the same run) and the own
-checks: scan shift simulation
+`signoff run` with `--record` (with `SIGNOFF_RELEASE=1`, `--release`
+instead, which applies the release bars and compares the figures with the
+committed `runs/signoff.csv`) and the own checks: scan shift simulation
 through every chain, four-state simulation after each reset, the clock
 check, the cell-share check and the proof of the shift-mode hold cuts. It
 takes hours and runs outside CI. Other targets are `make bench`,
