@@ -191,11 +191,74 @@ shift-cuts``), all PASS:
 346.4 ps. The fourth attempt meets the limit, and the insertion row is
 taken out of ``signoff/pending``.
 
+Release run
+===========
+
+``make signoff`` with ``SIGNOFF_RELEASE=1`` ran from a clean clone of
+commit ``fc747c7`` on run R19's build folder. Every source matched the
+record of the goals above except ``scripts/signoff_all.sh``, which only the
+sign-off step reads, so nothing was built again: the views were written and
+read back again (READ-BACK PASS), then ``signoff run
+signoff/cashmere_bwa.toml --release`` ran, then the own checks. A first
+start from commit ``20a4994`` stopped at once, because the command refuses
+``--release`` and ``--record`` in one run (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your
+own``); commit ``fc747c7`` passes ``--release`` alone. The sign-off
+command's lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  crossings    6 of 6 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  bench        17 of 17 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 149 s
+   PASS  gatesim      24 of 24 items passed, 451 s
+   PASS  lvs          7 of 7 items passed, 479 s
+   PASS  power        4 of 4 items passed, 584 s
+   PASS  parasitics   3 of 3 items passed, 641 s
+   PASS  electrical   13 of 13 items passed, 641 s
+   PASS  slack        36 of 36 items passed, 644 s
+   PASS  corners      11 of 11 items passed, 644 s
+   PASS  macros       15 of 15 items passed, 659 s
+   PASS  drc          3 of 3 items passed, 928 s
+   PASS  mutants      2 of 2 items passed, 939 s
+   PASS  ir           2 of 2 items passed, 939 s
+   PASS  rtl          6 of 6 items passed, 1175 s
+   PASS  routing      5 of 5 items passed, 1245 s
+   PASS  clocks       13 of 13 items passed, 2358 s
+   PASS  constrained  19 of 19 items passed, 2358 s
+   PASS  sdc          24 of 24 items passed, 2358 s
+   PASS  exceptions   3 of 3 items passed, 2358 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_line_gbps=108.84 synth_cells=74951 die_area_um2=91435 core_area_um2=88209 cell_area_um2=10439 wire_length_um=1.0039e+06 power_mw=101.91 period_ns=1.176 setup_slack_ns=0.005984 hold_slack_ns=0.003971 timed_endpoints=46311 exceptions=22 excepted_endpoints=312 max_delays_ns=11.176
+   SIGNOFF PASS cashmere_bwa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures lie within 2% of those of run R18 in ``runs/signoff.csv`` (a
+slack within 2% of the period), which the ``record`` check compares; the
+file was not written again. The own checks gave the same results as in
+the section above (scan shift, four-state, clock check, cell shares and
+shift cuts PASS). The layout picture that ``make final`` drew for run R19
+(``flow/scripts/layout_image.py``) is byte for byte the committed
+``runs/routed_layout.png``, since the picture shows cells, fill and macros
+and not wires. The mutant survivor is the picker's critical class
+(``rtl/bwa_picker.sv:240``), which the ports cannot raise (specification,
+section 4.2).
+
 Open
 ====
 
-* The sign-off command's figures of run R19's final block come from its
-  release run, ``make signoff`` with ``SIGNOFF_RELEASE=1``.
 * The patch session's route of a few changed nets converged for the one
   slew buffer of run R17 (2 nets, 0 violations, 41 minutes) but not here
   (4 nets with both clock nets of the root), which leaves the trunk

@@ -12,38 +12,35 @@ asynchronous functional clocks and full scan.
 
 ## Status
 
-**Not signed off yet; release 1.0 has not been made.** The release
-candidate is run R19 (`runs/r19_clock_root.rst`): every goal of `make
-signoff` up to the hand-off views, from an empty build folder in a clean
-clone, with the flow sources of commit `d91ea61`. Synthesis to GDS took
-3 h 40 min and the views 13 min. Its release run, `SIGNOFF_RELEASE=1 make
-signoff` from a clean checkout (the views again, then `signoff run
-signoff/cashmere_bwa.toml --release` and the own checks, about
-two hours on the built folder), has not run yet. Its first start stopped
-at once: the command refuses `--release` and `--record` in one run, which
-`make signoff` asked for; it now passes `--release` alone. Until it does, the block
-is not signed off.
+**Release 1.0 is commit `fc747c7`, and its block is signed off.** `make
+signoff` with `SIGNOFF_RELEASE=1`, run once from a clean clone of that
+commit, gave **SIGNOFF PASS** from `signoff run signoff/cashmere_bwa.toml
+--release` (29 checks passed; frozen, antenna, rebuilt, levels and faults
+not applicable), READ-BACK PASS for the hand-off views, and PASS from every
+own check (`runs/r19_clock_root.rst`, section "Release run"). Its block is
+run R19's, the release candidate: every goal of `make signoff`, from an
+empty build folder in a clean clone, with the flow sources of commit
+`d91ea61` (equal to those of `fc747c7` but for the sign-off step's flags).
+Synthesis to GDS took 3 h 40 min, the views 13 min and the release run's
+sign-off command 39 min. The `record` check compared the release's figures
+with run R18's in `runs/signoff.csv` (within 2%, a slack within 2% of the
+period); that file was not written again. Later commits change documents
+and records only.
 
-On run R19's final block the sign-off command was run by groups with
-`--only` (each with its own `--out`): slack, electrical, corners,
-parasitics, power, placement, structure, grid, macros, LVS, DRC and
-routing passed. The `goals` check of the layout group failed only because
-that group ran no bench and so had no throughput figure to judge; its
-die area, 91,435 um2, is within the 91,436 um2 goal. The clocks, SDC,
-constraint and exception checks had not ended when this was written.
-The function checks (lock, design, bench, mutants, coverage) passed in
-CI's run of the command on commit `fdc41e1`, whose RTL and bench are
-those of the candidate. The own checks pass on the final block, the
-`core_clk` insertion at SS among them: 345.7 ps against its 350 ps limit,
-met for the first time, with the clock root sized in the ECO stage (351.6
-ps in run R18; three earlier trees missed it). `signoff/pending` is gone.
-The hand-off views read back within their tolerance. Timing and power that
-rest on the macros' typical-only views are estimates.
+Before the release run, the sign-off command was run on the same block by
+groups with `--only` (each with its own `--out`), and the own checks
+alone; their figures are those of the release run. The function checks
+also passed in CI's run of the command on commit `fdc41e1`. `core_clk`
+insertion at SS is 345.7 ps against its 350 ps limit, met for the first
+time, with the clock root sized in the ECO stage (351.6 ps in run R18;
+three earlier trees missed it). `signoff/pending` is gone. Timing and power
+that rest on the macros' typical-only views are estimates.
 
 Run R18, on run R15's routed block through later ECO sessions, gave
 **SIGNOFF PASS** with `--record` (28 checks passed; record
 `runs/r18_register_swaps.rst`), but with `core_clk` insertion at SS over
 its limit (351.6 ps) and not from one `make signoff` of a clean checkout.
+Its figures are the committed record.
 
 The flow goals keep the dates of unchanged sources between checkouts
 (`scripts/source_dates.py`), so a later checkout of the same flow sources
@@ -52,25 +49,25 @@ last of its three databases.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, CI's sign-off function run of `fdc41e1` |
-| Power, workload | reported | 101.9 mW at SS, 85.3 mW of it in the macros (estimate) | sign-off power group, run R19 |
-| Bench runs | all pass | 12 of 12, and the picker and line-receiver unit benches | CI's sign-off function run of `fdc41e1` |
-| Line and branch coverage | at least 90% | 99.8% lines, 99.2% branches (with the unit benches) | CI's sign-off function run of `fdc41e1` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | CI's sign-off function run of `fdc41e1` |
+| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off release run, run R19 |
+| Power, workload | reported | 101.9 mW at SS, 85.3 mW of it in the macros (estimate) | sign-off release run, run R19 |
+| Bench runs | all pass | 12 of 12 | sign-off release run, run R19 |
+| Line and branch coverage | at least 90% | 99.3% lines, 97.4% branches at the release (99.8% and 99.2% with the unit benches, in CI's run of `fdc41e1`) | sign-off release run, run R19 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off release run, run R19 |
 | Cell count | about 52,000 placed | 80,586 placed standard cells (specification, section 1) | own cell-share check, run R19 |
 | Global routing | no overflow | 0 (usage 17.79%) | `make grt`, run R19 |
-| Detailed routing and DRC | clean | 0 router violations in the base route, the ECO route and the patch route; DRC clean in the deck's 192 drawn windows (159,119 markers in 16 rules that stock blocks also break are not judged); routing: 0 opens, shorts or rule violations | flow logs and sign-off layout group, run R19 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off layout group, run R19 |
-| Setup, `func` | met | +6.0 ps at SS, +204.0 ps at TT, +312.9 ps at FF | sign-off timing group, run R19 |
-| Hold, `func` | met | +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off timing group, run R19 |
-| Setup and hold, `shift` | met | setup +969.9 ps at SS; hold +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off timing group, run R19 |
-| Signal slew | at most 0.32 ns | no pin over, both modes, every corner (worst 0.3125 ns at SS) | sign-off timing group, run R19 |
-| Clock slew | at most 60 ps at TT | not yet measured on run R19 (48.4 ps at TT in run R18) | sign-off clocks check, run R18 |
+| Detailed routing and DRC | clean | 0 router violations in the base route, the ECO route and the patch route; DRC clean in the deck's 192 drawn windows (159,119 markers in 16 rules that stock blocks also break are not judged); routing: 0 opens, shorts or rule violations | flow logs and sign-off release run, run R19 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off release run, run R19 |
+| Setup, `func` | met | +6.0 ps at SS, +204.0 ps at TT, +312.9 ps at FF | sign-off release run, run R19 |
+| Hold, `func` | met | +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off release run, run R19 |
+| Setup and hold, `shift` | met | setup +969.9 ps at SS; hold +18.7 ps at SS, +12.2 ps at TT, +4.0 ps at FF | sign-off release run, run R19 |
+| Signal slew | at most 0.32 ns | no pin over, both modes, every corner (worst 0.3125 ns at SS) | sign-off release run, run R19 |
+| Clock slew | at most 60 ps at TT | 48.5 ps at TT, 0 of 9,619 clock pins over | sign-off release run, run R19 |
 | core_clk insertion delay | at most 350 ps | 345.7 ps at SS, 239.1 ps at FF | own clock check, run R19 |
 | Skew without scheduled offset | at most 80 ps | 48.9 ps at SS, 58.1 ps at FF | own clock check, run R19 |
 | Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -42.8 to -73.6, -53.4 to -77.5 and -33.3 to -65.8 ps; FF -13.1 to -36.9, -39.1 to -56.5 and -5.9 to -31.8 ps (west, centre, east) | own clock check, run R19 |
-| Static IR drop per rail | at most 3% | 1.84% VDD, 2.00% VSS at SS (estimate) | sign-off power group, run R19 |
-| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off layout group, run R19 |
+| Static IR drop per rail | at most 3% | 1.84% VDD, 2.00% VSS at SS (estimate) | sign-off release run, run R19 |
+| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off release run, run R19 |
 | Hold buffers | at most 10% of cell area | 1.51% | own cell-share check, run R19 |
 | SLVT cells | at most 25% | 13.64% | own cell-share check, run R19 |
 | Scan shift simulation, every chain | passes | 8 chains, 9,603 flops, 0 mismatches | `make scan-shift`, final netlist of run R19 |
@@ -78,17 +75,13 @@ last of its three databases.
 | Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R19 |
 | Hand-off views read back | within 5 ps | READ-BACK PASS: inputs, outputs and insertion of both modes at SS, TT and FF within the 5 ps tolerance (largest difference 2.54 ps, a clock-to-output) | `make views`, run R19 |
 
-Run R19's figures come from the checkout of commit `d91ea61` (flow sources
-of the ECO stage and after) on the block built there; the sign-off groups
-are runs of `signoff run signoff/cashmere_bwa.toml --only ...` on that
-block, not its release run. The function checks read the RTL and bench,
-which commit `fdc41e1` shares with the candidate. The worst paths are in
+Run R19's figures come from its block, built with the flow sources of
+commit `d91ea61`, and from the release run of commit `fc747c7` on it; the
+own checks are those of the release run. The worst paths are in
 `runs/r19_worst_paths.rst`.
 
 No own check misses, so `signoff/pending` is gone. Known weaknesses:
 
-- The sign-off command has not run in full on run R19's block; its release
-  run is still to come (status above).
 - The setup-buffer step of the swap session (a buffer on a long one-load
   net of a path still short of setup) listed nothing in runs R18 and R19,
   since no endpoint was left within the margin. It has run once, in a
