@@ -54,6 +54,6 @@ views is an estimate.
          stage of ``ba0fc3e``, R17's
          patched block
    R19   clean clone of ``be30f0d``,  192       sign-off        +6.0       0            +4.0    0          0     80,586 routed    r19
-         flow of ``d91ea61`` from                   (release,
-         the ECO stage                              ``fc747c7``)
+         flow of ``d91ea61`` from                   (release)
+         the ECO stage
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======
