@@ -193,8 +193,11 @@ zero. The ring-local registers answer in every state of the core.
                                          read only
    ===============  ============  =====  =======================================
 
-The counters at 0x0100 to 0x0107 are 16 bits and wrap. A write of any value
-clears one. Every other address, and every service register with n at or above
+The counters at 0x0100 to 0x0107 are 16 bits and hold at 0xFFFF, so that a
+count between two reads is never lost by a wrap. A write of any value clears
+one, and an event in the cycle of the clearing write is kept, so the counter
+then reads 1. In release 1.0 the counters count modulo 65,536 and an event at
+0xFFFF takes the counter to 0 (specification, section 12). Every other address, and every service register with n at or above
 ``SERVICES``, answers bad address. NOMINAL, ALLOWED_MIN and ALLOWED_MAX can be
 written only while the service is disabled, and a write to an enabled service
 is refused. All other service fields are read only, and a write to them is
@@ -264,4 +267,9 @@ resource is given below, or the order is stated to be free.
                                              discarded
    a core reset during a ring access         answered not ready; the sticky
                                              core-reset bit is set
+   an event while its counter reads 0xFFFF   the counter stays at 0xFFFF
+                                             (release 1.0: it wraps to 0)
+   an event in the cycle of a clearing       the clear is applied and the
+   write of its counter, at 0xFFFF or at     event is kept: the counter reads
+   any other value                           1
    ========================================  =================================

@@ -501,6 +501,7 @@ and the response (status, data) is held stable while its acknowledge level is
 high. Each level passes through a two-flop synchronizer. The core register
 block (``bwa_core_regs``) decodes core addresses, keeps the enables and the
 counters, and reaches the memories through ports of their units.
+From release 1.1 its event counters hold at 0xFFFF (section 12.1).
 
 4.8 Client port (``bwa_client_tx``)
 -----------------------------------
@@ -1009,3 +1010,47 @@ order. The timed masks rest on the edges of 11.2.
 
 The two drop sequences need a full slot on the W1 edge of their second block,
 which the bench has to force in the picker.
+
+12. Releases
+============
+
+12.1 Release 1.1 counters
+-------------------------
+
+Release 1.1 changes one function of release 1.0. The eight event counters of
+the core register block (FRAMES to OVERRUN, 0x0100 to 0x0107) hold at 0xFFFF
+instead of wrapping to 0, so that software that reads them less often than
+every 65,536 events sees a full counter and not a small count. A write still
+clears a counter, and an event in the cycle of the clearing write is still
+kept. Ports, pins, register map, ring timing and every other function are
+those of release 1.0 (interface, sections 3 and 4).
+
+In the register block each counter's increment is taken only while the
+counter is below 0xFFFF. The clear has priority as before, so a clear on the
+edge of an event loads 1 also from 0xFFFF.
+
+12.2 Change as an ECO
+---------------------
+
+Release 1.0 stays buildable as it is. Its RTL, flow scripts and sign-off
+configuration are unchanged, and the 1.1 change to the RTL, the reference
+model and the testbench is kept as patches that make applies to a copy. The
+layout of 1.1 is made from the final routed database of 1.0 by a scripted
+ECO stage, with every cell of 1.0 left in place.
+
+In the netlist of 1.0 each counter's event enters the increment logic as the
+inverted output of its source register. The ECO builds an all-ones detect of
+the counter's 16 register outputs and gates the event with it, where the
+counter's clear, its reset and the event do not load the counter by the
+increment (the net that qualifies every bit above bit 0). The event then
+reads as absent at 0xFFFF unless the counter is cleared in the same cycle.
+This takes six cells a counter, placed in free sites next to the counter's
+registers, and changes only the nets of those cells, the event nets and the
+counters' register outputs.
+
+The same ECO raises the thinnest hold margins of release 1.0. Its worst hold
+slack at FF, +4.0 ps, is on scan inputs in the picker whose capture clock
+comes from another tap column about 60 ps after the launch clock, behind RVT
+hold buffers that cannot be slowed further by a swap. Each endpoint within
+the flow's hold margin of 10 ps at FF gets one delay cell ahead of its input,
+chosen by its setup slack.

@@ -18,7 +18,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MANIFEST = os.path.join(ROOT, "build", "source_dates.json")
-SOURCES = ["rtl", "flow", "scripts", "signoff", "design.json", "Makefile", "*.mk"]
+SOURCES = ["rtl", "flow", "scripts", "signoff", "eco", "design.json", "Makefile", "*.mk"]
 FALLBACK = "nothing restored; every stage is judged by the dates of this checkout"
 
 
