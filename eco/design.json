@@ -42,9 +42,9 @@
       "+test=resize_up",
       "+test=count_zero",
       "+test=ring_core_reset",
-      "+test=malformed",
+      "+test=malformed,saturate",
       "+test=rovh",
-      "+test=gap",
+      "+test=gap,clear_saturated",
       "+test=resets",
       "+test=protocol"
     ]
