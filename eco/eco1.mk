@@ -69,11 +69,15 @@ ORFS_ECO1 := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Endpoints under the hold target (ps) at FF get a delay cell where their
 # setup slack at SS is at least the room (ps). The target is the flow's
-# hold margin of 10 ps and 4 ps for the difference between the stage's
-# extraction and sign-off's (run R19: the flow's last hold figure read a
-# few ps better than sign-off's).
-ECO1_HOLD_TARGET ?= 14
+# hold margin of 10 ps and 0.5 ps for the difference between the stage's
+# extraction and sign-off's, which read the worst hold of release 1.0 at
+# FF as 4.2 and 4.0 ps. Targets of 14 and 11 ps took in 1,042 and 581
+# endpoints, most of them left at the flow's margin by the hold repair of
+# release 1.0.
+ECO1_HOLD_TARGET ?= 10.5
 ECO1_SETUP_ROOM  ?= 40
+# Bound on the endpoints that get a delay cell; the stage stops above it.
+ECO1_HOLD_LIMIT  ?= 600
 ECO1_START       := $(FINAL_STAGE)/6_final.odb
 
 .PHONY: eco1
@@ -81,17 +85,25 @@ ECO1_START       := $(FINAL_STAGE)/6_final.odb
 eco1: $(ECO1_STAGE)/6_final.gds
 
 # The stage reads release 1.0's final database, which make builds first if
-# it is not built, and writes 6_1_fill.odb; the stock final report and GDS
-# steps follow in the same folder. The detailed route of the changed nets
-# runs on ROUTE_THREADS (eco.mk).
-$(ECO1_STAGE)/6_1_fill.odb: $(FINAL_STAGE)/6_final.gds eco/eco1.tcl eco/eco1.mk
+# it is not built. Its first session makes the edits and writes
+# eco1_edited.odb with the changed nets' guides, and its second routes
+# those nets in detail on ROUTE_THREADS (eco.mk), fills and writes
+# 6_1_fill.odb. The stock final report and GDS steps follow in the same
+# folder.
+ECO1_RUN = $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
+  ECO1_START=$(ECO1_START) ECO1_HOLD_TARGET=$(ECO1_HOLD_TARGET) \
+  ECO1_SETUP_ROOM=$(ECO1_SETUP_ROOM) ECO1_HOLD_LIMIT=$(ECO1_HOLD_LIMIT) \
+  ECO1_ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(ECO1_STAGE)/eco1_edited.odb: $(FINAL_STAGE)/6_final.gds eco/eco1.tcl eco/eco1.mk
 	rm -rf $(ECO1_STAGE) $(ECO1_LOGS)
 	mkdir -p $(ECO1_STAGE) $(ECO1_LOGS)
 	cp $(FINAL_STAGE)/6_final.sdc $(ECO1_STAGE)/6_1_fill.sdc
 	cp $(FINAL_STAGE)/6_final.sdc $(ECO1_STAGE)/6_final.sdc
-	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	  ECO1_START=$(ECO1_START) ECO1_HOLD_TARGET=$(ECO1_HOLD_TARGET) \
-	  ECO1_SETUP_ROOM=$(ECO1_SETUP_ROOM) ECO1_ROUTE_THREADS=$(ROUTE_THREADS)
+	$(ECO1_RUN) RUN_LOG_NAME_STEM=6_0_eco1_edit ECO1_PART=edit
+
+$(ECO1_STAGE)/6_1_fill.odb: $(ECO1_STAGE)/eco1_edited.odb
+	$(ECO1_RUN) RUN_LOG_NAME_STEM=6_0_eco1_route ECO1_PART=route
 
 $(ECO1_STAGE)/6_final.gds: $(ECO1_STAGE)/6_1_fill.odb
 	$(ORFS_ECO1) do-6_report
@@ -112,3 +124,13 @@ views-eco1: eco1
 
 signoff-eco1: views-eco1 eco1-synth
 	bash eco/signoff_eco1.sh
+
+# ---------------------------------------------------------------- datasheet tables
+
+# The port timing tables of the integration datasheet, from the read-back
+# files of the two releases' views
+.PHONY: port-timing
+
+port-timing:
+	python3 scripts/port_timing.py $(ECO1_HANDOFF) build/handoff "release 1.1" "release 1.0" > $(ECO1_DIR)/port_timing.rst
+	mv $(ECO1_DIR)/port_timing.rst doc/port_timing.rst

@@ -13,10 +13,86 @@ source $::env(PLATFORM_TCL)
 # Pinned, as in eco1.mk, so that a run repeats exactly
 set_thread_count 8
 
+# Two sessions: the edits (ECO1_PART edit, to eco1_edited.odb) and the
+# detailed route of the changed nets with fill (route, to 6_1_fill.odb)
+set eco1_part $::env(ECO1_PART)
+if {$eco1_part ni {edit route}} {
+  error "eco1.tcl: ECO1_PART must be edit or route, got '$eco1_part'"
+}
+
 set hold_target  $::env(ECO1_HOLD_TARGET)
 set setup_room   $::env(ECO1_SETUP_ROOM)
 set modes        {func shift}
 set cell_flavour _ASAP7_75t_R
+
+# ---------------------------------------------------------------- routing (second session)
+
+# The edited block is routed in a session of its own, so that a stopped
+# route starts again from the edits. The nets to route are those of the
+# change list, and they alone carry guides and no wires.
+if {$eco1_part eq "route"} {
+  set_thread_count $::env(ECO1_ROUTE_THREADS)
+  log_cmd read_db $::env(RESULTS_DIR)/eco1_edited.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set cells 0
+  set nets [dict create]
+  set list_file [open $::env(RESULTS_DIR)/eco1_changes.txt]
+  # Net names keep their escapes, so the lines are split as text, not as
+  # Tcl lists.
+  while {[gets $list_file line] >= 0} {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+      fill_removed { set removed_fill [lindex $fields 1] }
+      cell         { incr cells }
+      net          { dict set nets [string range $line 4 end] 1 }
+    }
+  }
+  close $list_file
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {![llength [$net getGuides]] || ![dict exists $nets [$net getName]]} {
+      utl::error FLW 936 "Net [$net getName] has no wires and is not a guided net of the change list"
+    }
+    incr guided
+  }
+  if {$guided != [dict size $nets]} {
+    utl::error FLW 937 "$guided nets to route, [dict size $nets] in the change list"
+  }
+
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log {*}$arguments -verbose 1
+  set_thread_count 8
+  if {![design_is_routed]} {
+    utl::error FLW 932 "The ECO's detailed route left unrouted nets"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
+
+  # Fill and write
+  set before_fill [llength [$block getInsts]]
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set added_fill [expr {[llength [$block getInsts]] - $before_fill}]
+  utl::info FLW 940 [format "ECO: %d cells added, %d filler cells taken out and %d put in, %d nets routed again" \
+    $cells $removed_fill $added_fill $guided]
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 # ---------------------------------------------------------------- libraries and block
 
@@ -87,13 +163,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 902 "Filler cells in the start block: [dict size $fillers]"
 
-proc clear_fill {x y half_width} {
+proc clear_fill {x y half_width {half_height 0.6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x0 [expr {round(($x - $half_width) * $dbu)}]
   set x1 [expr {round(($x + $half_width) * $dbu)}]
-  set y0 [expr {round(($y - 0.3) * $dbu)}]
-  set y1 [expr {round(($y + 0.3) * $dbu)}]
+  set y0 [expr {round(($y - $half_height) * $dbu)}]
+  set y1 [expr {round(($y + $half_height) * $dbu)}]
   dict for {name box} $::fillers {
     lassign $box bx0 by0 bx1 by1
     if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
@@ -288,9 +364,9 @@ for {set counter 0} {$counter < 8} {incr counter} {
   }
   lassign [centre $load_insts] gx gy
   lassign [centre [lrange $bits 0 0]] bx by
-  clear_fill $x $y 1.5
-  clear_fill $gx $gy 0.6
-  clear_fill $bx $by 0.6
+  clear_fill $x $y 2.5
+  clear_fill $gx $gy 1.2
+  clear_fill $bx $by 1.2
 
   set outputs {}
   foreach inst $bits {
@@ -333,9 +409,6 @@ for {set counter 0} {$counter < 8} {incr counter} {
 
 report_stage counters
 report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 1
-if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "counters"} {
-  exit
-}
 
 # ---------------------------------------------------------------- hold
 
@@ -367,65 +440,113 @@ proc hold_slack {pin} {
   return $worst
 }
 
-set short [dict create]
-foreach scene {func_fast shift_fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $hold_target] {
-    set pin [get_property $path endpoint]
-    dict set short [get_full_name $pin] $pin
+# Endpoints short of the target at FF, with the worst slack of each
+proc short_endpoints {bound} {
+  set found [dict create]
+  foreach scene {func_fast shift_fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $bound] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 1]} {
+        dict set found $name [list $pin $slack]
+      }
+    }
   }
+  return $found
 }
-utl::info FLW 920 [format "Hold: %d endpoints under %.1f ps at FF" [dict size $short] $hold_target]
 
+# The endpoints within 14 ps, for the record
+set survey [short_endpoints 14]
+foreach bound {4 6 8 9 10 10.5 11 14} {
+  set count 0
+  dict for {name entry} $survey {
+    if {[lindex $entry 1] < $bound} {
+      incr count
+    }
+  }
+  utl::info FLW 927 [format "Hold: %4d endpoints under %4.1f ps at FF" $count $bound]
+}
+
+# A delay cell ahead of one input makes its net lighter, so the other
+# loads of that net can come out earlier. The endpoints are therefore read
+# again after each round, and a padded endpoint still short gets a larger
+# delay cell.
 set padded [dict create]
 set index 0
-dict for {name pin} $short {
-  set room [setup_slack $pin]
-  set slack [hold_slack $pin]
-  if {$room < $setup_room} {
-    utl::warn FLW 921 [format "Hold: %s (%.1f ps) has %.1f ps of setup room, no delay cell" $name $slack $room]
-    continue
+for {set round 0} {$round < 3} {incr round} {
+  set short [short_endpoints $hold_target]
+  set fresh [dict create]
+  dict for {name entry} $short {
+    if {![dict exists $padded $name]} {
+      dict set fresh $name $entry
+    }
   }
-  set load [sta::sta_to_db_pin $pin]
-  if {$load eq "NULL" || $load eq ""} {
-    utl::warn FLW 925 [format "Hold: %s (%.1f ps) is not a cell pin, no delay cell" $name $slack]
-    continue
+  utl::info FLW 920 [format "Hold round %d: %d endpoints under %.1f ps at FF, %d without a delay cell" \
+    $round [dict size $short] $hold_target [dict size $fresh]]
+  if {[dict size $padded] + [dict size $fresh] > $::env(ECO1_HOLD_LIMIT)} {
+    utl::error FLW 926 "Hold: more endpoints than the bound of $::env(ECO1_HOLD_LIMIT)"
   }
-  lassign [$load getAvgXY] found px py
-  clear_fill [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] 0.6
-  set old_net [$load getNet]
-  touch $old_net
-  log_cmd insert_buffer -buffer_cell [lindex $delay_cells 0]$cell_flavour -load_pins $pin \
-    -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-    -buffer_name eco1_hold_$index -net_name eco1_hold_net_$index
-  set new_net [$load getNet]
-  set inst [[driver_of $new_net] getInst]
-  if {$new_net eq $old_net || [[$inst getMaster] getName] ne "[lindex $delay_cells 0]$cell_flavour"} {
-    utl::error FLW 922 "Hold: no delay cell was inserted before $name"
-  }
-  touch $new_net
-  lappend new_insts $inst
-  dict set padded $name [list $pin $inst $slack $room]
-  incr index
-}
 
-# Larger delay cells where the smallest does not reach the target
-for {set size 1} {$size < [llength $delay_cells]} {incr size} {
-  set grown 0
-  dict for {name entry} $padded {
-    lassign $entry pin inst
-    if {[hold_slack $pin] >= $hold_target} {
+  # Setup room is read for every endpoint before any cell goes in.
+  set roomy {}
+  dict for {name entry} $fresh {
+    lassign $entry pin slack
+    set room [setup_slack $pin]
+    if {$room < $setup_room} {
+      utl::warn FLW 921 [format "Hold: %s (%.1f ps) has %.1f ps of setup room, no delay cell" $name $slack $room]
       continue
     }
-    set master [[ord::get_db] findMaster [lindex $delay_cells $size]$cell_flavour]
-    $inst swapMaster $master
-    incr grown
+    lappend roomy $name $pin $slack $room
   }
-  utl::info FLW 923 "Hold: $grown delay cells grown to [lindex $delay_cells $size]"
-  if {$grown == 0} {
+
+  foreach {name pin slack room} $roomy {
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL" || $load eq ""} {
+      utl::warn FLW 925 [format "Hold: %s (%.1f ps) is not a cell pin, no delay cell" $name $slack]
+      continue
+    }
+    lassign [$load getAvgXY] found px py
+    clear_fill [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] 1.2
+    set old_net [$load getNet]
+    touch $old_net
+    log_cmd insert_buffer -buffer_cell [lindex $delay_cells 0]$cell_flavour -load_pins $pin \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+      -buffer_name eco1_hold_$index -net_name eco1_hold_net_$index
+    set new_net [$load getNet]
+    set inst [[driver_of $new_net] getInst]
+    if {$new_net eq $old_net || [[$inst getMaster] getName] ne "[lindex $delay_cells 0]$cell_flavour"} {
+      utl::error FLW 922 "Hold: no delay cell was inserted before $name"
+    }
+    touch $new_net
+    lappend new_insts $inst
+    dict set padded $name [list $pin $inst $slack $room]
+    incr index
+  }
+
+  # Larger delay cells where the smallest does not reach the target
+  for {set size 1} {$size < [llength $delay_cells]} {incr size} {
+    set grown 0
+    dict for {name entry} $padded {
+      lassign $entry pin inst
+      if {[[$inst getMaster] getName] ne "[lindex $delay_cells [expr {$size - 1}]]$cell_flavour"
+          || [hold_slack $pin] >= $hold_target} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $size]$cell_flavour]
+      incr grown
+    }
+    utl::info FLW 923 "Hold round $round: $grown delay cells grown to [lindex $delay_cells $size]"
+    if {$grown == 0} {
+      break
+    }
+  }
+  if {![dict size $fresh]} {
     break
   }
 }
+
 dict for {name entry} $padded {
   lassign $entry pin inst before room
   utl::info FLW 924 [format "Hold: %s %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
@@ -444,7 +565,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-log_cmd detailed_placement
+# Where a window held too few free sites, the new cells get wider windows
+# and one more try.
+if {[catch {log_cmd detailed_placement} message]} {
+  utl::warn FLW 928 "Legalization of the new cells failed ($message); windows widened"
+  foreach inst $new_insts {
+    lassign [$inst getLocation] ix iy
+    clear_fill [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}] 3.0 1.2
+  }
+  log_cmd detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -453,7 +583,7 @@ global_connect
 
 report_stage placed
 
-# ---------------------------------------------------------------- routing
+# ---------------------------------------------------------------- guides
 
 # Only the changed nets are routed: their wires are taken off, the
 # incremental global route gives them guides, and the guides of every net
@@ -466,6 +596,63 @@ foreach name [dict keys $touched] {
   }
 }
 log_cmd global_route -end_incremental
+
+proc unguided {} {
+  set nets {}
+  foreach name [dict keys $::touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {![llength [$net getGuides]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A changed net that the incremental route left without guides (47 of
+# 1,093 in the fifth trial) is marked again by connecting one of its pins
+# once more, and routed in a second incremental round.
+set missing [unguided]
+if {[llength $missing]} {
+  foreach net $missing {
+    utl::warn FLW 933 [format "No guide for changed net %s (%d pins)" [$net getName] [llength [$net getITerms]]]
+  }
+  log_cmd global_route -start_incremental
+  foreach net $missing {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental
+  set missing [unguided]
+}
+
+# Still without guides: a guide by hand over the pins, one global-routing
+# cell wide around them, on M1 to M3
+if {[llength $missing]} {
+  set tech [ord::get_db_tech]
+  set margin [expr {round(1.5 * $dbu)}]
+  foreach net $missing {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set rect [odb::new_Rect [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] \
+      [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
+    foreach layer_name {M1 M2 M3} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    utl::warn FLW 934 "Guides by hand for changed net [$net getName] on M1 to M3"
+  }
+}
+
 set guided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -482,32 +669,11 @@ if {$guided != [dict size $touched]} {
   utl::error FLW 931 "The nets to route are not the changed nets"
 }
 
-set_thread_count $::env(ECO1_ROUTE_THREADS)
-set arguments ""
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log {*}$arguments -verbose 1
-set_thread_count 8
-if {![design_is_routed]} {
-  utl::error FLW 932 "The ECO's detailed route left unrouted nets"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
-
-# ---------------------------------------------------------------- fill and write
-
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# ---------------------------------------------------------------- changes
 
 set list_file [open $::env(RESULTS_DIR)/eco1_changes.txt w]
 puts $list_file "# eco1_changes.txt : written by eco/eco1.tcl"
+puts $list_file "fill_removed $removed_fill"
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts $list_file [format "cell %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -518,12 +684,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $list_file
 
-set added_fill 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_insts [$inst getName]] && [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    incr added_fill
-  }
-}
-utl::info FLW 940 [format "ECO: %d cells added, %d filler cells taken out and %d put in, %d nets routed again" \
-  [llength $new_insts] $removed_fill $added_fill [dict size $touched]]
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_db $::env(RESULTS_DIR)/eco1_edited.odb
+utl::info FLW 935 [format "ECO edits written: %d cells added, %d filler cells taken out, %d nets to route" \
+  [llength $new_insts] $removed_fill [dict size $touched]]
+exit

@@ -22,10 +22,13 @@ the goals of the ECO's sign-off configuration are set from it.
   ``OR4x1`` over the 16 register outputs, an ``INVx1`` that gives the full
   flag, an ``OR2x2`` on the event into the carry chain and an ``AO21x1``
   ahead of bit 0), 56 in all.
-* Delay cells for hold: the endpoints under 14 ps at FF in the stage's own
-  extraction. A scratch session on run R18's final block found 32
-  endpoints within 8 ps of hold at FF. The estimate is at most 120.
-* Cells added: at most 176 logic cells. Filler cells are taken out in
+* Delay cells for hold: the endpoints under 11 ps at FF in the stage's own
+  extraction (the flow's margin of 10 ps and 1 ps for the difference to
+  sign-off's extraction, which read release 1.0's worst hold at FF as
+  4.0 ps where the stage reads 4.2 ps). A scratch session on run R18's
+  final block found 32 endpoints within 8 ps of hold at FF. The estimate
+  is at most 120, and the stage stops above 200.
+* Cells added: at most 176 logic cells (56 and 120). Filler cells are taken out in
   small windows where the new cells go and put back around them after the
   route, a few thousand at most.
 * Cells removed: no logic cell, and the filler cells of those windows.
@@ -46,3 +49,18 @@ before the route: the qualifier comes from the address decode at 1,202 ps
 and then ran through the whole carry chain. The qualifier was moved behind
 the chain (the ``AO21x1`` ahead of bit 0), and that trial was stopped before
 its detailed route.
+
+A second trial with a hold target of 14 ps found 1,042 endpoints under it
+at FF, most of them left near the flow's margin of 10 ps by the hold repair
+of release 1.0, and was stopped there. A third, at 11 ps, found 581 and
+stopped at its bound of 200 endpoints. The hold figure of the estimate was
+wrong by that much, so it was revised before the fourth run, with the
+target at 10.5 ps (the 10 ps margin and 0.5 ps for the two extractions):
+
+* Delay cells: between 32 (under 8 ps in run R18) and 581 (under 11 ps),
+  at most 450; the stage stops above 600.
+* Cells added: at most 506 logic cells (56 and 450), and the filler cells
+  put back.
+* Nets routed again: at most 1,108 (208 for the counters and two for each
+  delay cell).
+* Cells removed: no logic cell. Cells moved: none.

@@ -134,6 +134,21 @@ top      = "bwa_line_rx_tb"
 files    = ["build/eco1/src/tb/bwa_line_rx_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Only FRAMING and URGENT reach 0xFFFF from the ports in a short run (bench
+# tests saturate and clear_saturated). The other counters take one event per
+# 12-beat block at most, and DROP_FULL none, so the unit testbench of the
+# register block drives all eight through 0xFFFF and clears them there.
+[[extra_bench]]
+top      = "bwa_core_regs_tb"
+files    = ["build/eco1/src/tb/bwa_core_regs_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ---------------------------------------------------------------- faults
+
+[[fault]]
+patch = "eco/faults/counter_wrap.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]
@@ -147,3 +162,67 @@ model = ["build/eco1/src/tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["build/eco1/src/tb/macros/fakeram_256x64.v"]
+
+# ---------------------------------------------------------------- ECO goals
+
+# Bounds on the ECO's changes, from its estimate in the run record (R20),
+# written before the run: 56 cells for the counters and at most 600 delay
+# cells for hold (the stage stops above that), two nets for each delay cell
+# and 208 for the counters, and no cell of release 1.0 moved.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1408
+
+# Timing at least as good as release 1.0's in every mode and corner (its
+# release run), and hold at FF at least the flow's own margin of 10 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.005984
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min    = 0.204049
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min    = 0.312853
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.969876
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min    = 1.034242
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min    = 1.071543
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.018663
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min    = 0.012153
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.018663
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min    = 0.012153
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
