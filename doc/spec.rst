@@ -1039,18 +1039,30 @@ layout of 1.1 is made from the final routed database of 1.0 by a scripted
 ECO stage, with every cell of 1.0 left in place.
 
 In the netlist of 1.0 each counter's event enters the increment logic as the
-inverted output of its source register. The ECO builds an all-ones detect of
-the counter's 16 register outputs and gates the event with it, where the
-counter's clear, its reset and the event do not load the counter by the
-increment (the net that qualifies every bit above bit 0). The event then
-reads as absent at 0xFFFF unless the counter is cleared in the same cycle.
-This takes six cells a counter, placed in free sites next to the counter's
-registers, and changes only the nets of those cells, the event nets and the
-counters' register outputs.
+inverted output of its source register, and one qualifier, low while the
+counter is cleared or reset, forces bits 1 to 15 to zero. The ECO builds an
+all-ones detect of the counter's 16 register outputs (three ``OR5x1``, an
+``OR4x1`` and an ``INVx1``). The carry chain then reads the event as absent
+while the counter is full (an ``OR2x2`` on the event), so bits 1 to 15 hold
+at 1, and bit 0 keeps the plain event and is set while the counter is full
+and the qualifier is high (an ``AO21x1`` ahead of its register). A clear on
+the edge of an event therefore still loads 1. The qualifier comes from the
+address decode late in the cycle, so it is kept off the carry chain: with it
+on the event, the stage read -308.4 ps of setup at SS before the route.
+These are seven cells a counter, placed in free sites next to the counter's
+registers, and only their nets, the event nets, the qualifiers, the bit 0
+data nets and the counters' register outputs change.
 
 The same ECO raises the thinnest hold margins of release 1.0. Its worst hold
 slack at FF, +4.0 ps, is on scan inputs in the picker whose capture clock
 comes from another tap column about 60 ps after the launch clock, behind RVT
-hold buffers that cannot be slowed further by a swap. Each endpoint within
-the flow's hold margin of 10 ps at FF gets one delay cell ahead of its input,
-chosen by its setup slack.
+hold buffers that cannot be slowed further by a swap. Each endpoint under
+10.5 ps at FF in the stage's own timing (the flow's hold margin of 10 ps and
+0.5 ps for the difference between its extraction and sign-off's) gets one
+delay cell (``HB1xp67``) ahead of its input, where its setup slack at SS
+leaves at least 40 ps. The stage's timing is read again after the cells
+go in, because a delay cell makes the other loads of its net earlier.
+
+The edits of this ECO are made and checked before routing (run R20), but
+the detailed route of its changed nets does not yet converge, so release
+1.1 has no routed block yet.

@@ -128,9 +128,16 @@ signoff-eco1: views-eco1 eco1-synth
 # ---------------------------------------------------------------- datasheet tables
 
 # The port timing tables of the integration datasheet, from the read-back
-# files of the two releases' views
-.PHONY: port-timing
+# files of the hand-off views: release 1.0's alone, or release 1.1's with
+# their change from release 1.0
+.PHONY: port-timing port-timing-eco1
 
 port-timing:
-	python3 scripts/port_timing.py $(ECO1_HANDOFF) build/handoff "release 1.1" "release 1.0" > $(ECO1_DIR)/port_timing.rst
+	@mkdir -p $(ECO1_DIR)
+	python3 scripts/port_timing.py build/handoff "release 1.0 (run R19)" > $(ECO1_DIR)/port_timing.rst
+	mv $(ECO1_DIR)/port_timing.rst doc/port_timing.rst
+
+port-timing-eco1:
+	@mkdir -p $(ECO1_DIR)
+	python3 scripts/port_timing.py $(ECO1_HANDOFF) "release 1.1" build/handoff "release 1.0" > $(ECO1_DIR)/port_timing.rst
 	mv $(ECO1_DIR)/port_timing.rst doc/port_timing.rst

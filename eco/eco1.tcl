@@ -65,6 +65,21 @@ if {$eco1_part eq "route"} {
     utl::error FLW 937 "$guided nets to route, [dict size $nets] in the change list"
   }
 
+  # The router has never seen the fill of release 1.0, which the stock flow
+  # places after its detailed route: with it in place the route of the
+  # changed nets was at over a million violations and 38 GB at a fifth of
+  # its first pass. It is taken out here and placed again after the route;
+  # filler cells are named by row and site, so those away from the new
+  # cells come back as they were.
+  set fill_before 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr fill_before
+    }
+  }
+  log_cmd remove_fillers
+  utl::info FLW 938 "Filler cells taken out before the route: $fill_before"
+
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -83,13 +98,17 @@ if {$eco1_part eq "route"} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 
   # Fill and write
-  set before_fill [llength [$block getInsts]]
   log_cmd filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  set added_fill [expr {[llength [$block getInsts]] - $before_fill}]
-  utl::info FLW 940 [format "ECO: %d cells added, %d filler cells taken out and %d put in, %d nets routed again" \
-    $cells $removed_fill $added_fill $guided]
+  set fill_after 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr fill_after
+    }
+  }
+  utl::info FLW 940 [format "ECO: %d cells added, %d nets routed again; filler cells %d before the route (%d taken out at the edits), %d after" \
+    $cells $guided $fill_before $removed_fill $fill_after]
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
@@ -626,31 +645,41 @@ if {[llength $missing]} {
   set missing [unguided]
 }
 
-# Still without guides: a guide by hand over the pins, one global-routing
-# cell wide around them, on M1 to M3
-if {[llength $missing]} {
+# Still without guides: guides by hand, M1 over each pin's cell (M1 is
+# below the routing layers and full of cell shapes, and a trial with the
+# whole net's box on M1 stood at over a million violations), and M2 and M3
+# over the pins' box widened by 1.5 um.
+proc guide_by_hand {net} {
+  set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set margin [expr {round(1.5 * $dbu)}]
-  foreach net $missing {
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-    set rect [odb::new_Rect [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] \
-      [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
-    foreach layer_name {M1 M2 M3} {
-      set layer [$tech findLayer $layer_name]
-      odb::dbGuide_create $net $layer $layer $rect 0
-    }
-    utl::warn FLW 934 "Guides by hand for changed net [$net getName] on M1 to M3"
+  set margin [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
   }
+  set m1 [$tech findLayer M1]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    odb::dbGuide_create $net $m1 $m1 [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set rect [odb::new_Rect [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] \
+    [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
+  foreach layer_name {M2 M3} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+}
+
+foreach net $missing {
+  guide_by_hand $net
+  utl::warn FLW 934 "Guides by hand for changed net [$net getName]"
 }
 
 set guided 0

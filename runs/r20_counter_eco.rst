@@ -64,3 +64,107 @@ target at 10.5 ps (the 10 ps margin and 0.5 ps for the two extractions):
 * Nets routed again: at most 1,108 (208 for the counters and two for each
   delay cell).
 * Cells removed: no logic cell. Cells moved: none.
+
+Edits of the fourth and later runs
+==================================
+
+The stage's first session (``6_0_eco1_edit.log``) read release 1.0's final
+database, extracted it and timed both modes at SS and FF. Its own reading
+of release 1.0 agrees with the sign-off release run to 0.2 ps:
+
+.. code-block:: text
+
+   start    func_slow  setup WNS     6.0 ps, TNS      0.0 ps, worst hold   18.7 ps
+   start    func_fast  setup WNS   322.1 ps, TNS      0.0 ps, worst hold    4.2 ps
+   counters func_slow  setup WNS     6.0 ps, TNS      0.0 ps, worst hold   18.7 ps
+   [INFO FLW-0927] Hold:  106 endpoints under  8.0 ps at FF
+   [INFO FLW-0927] Hold:  359 endpoints under 10.0 ps at FF
+   [INFO FLW-0927] Hold:  471 endpoints under 10.5 ps at FF
+   [INFO FLW-0920] Hold round 1: 22 endpoints under 10.5 ps at FF, 22 without a delay cell
+   placed   func_slow  setup WNS     6.0 ps, TNS      0.0 ps, worst hold   21.7 ps
+   placed   func_fast  setup WNS   322.1 ps, TNS      0.0 ps, worst hold   10.5 ps
+   [INFO FLW-0930] Nets to route: 1093 (changed nets: 1093)
+   [INFO FLW-0935] ECO edits written: 549 cells added, 19352 filler cells taken out, 1093 nets to route
+
+The counter logic costs no setup at SS, since the qualifier now enters
+behind the carry chain. The hold step padded 493 endpoints with one
+``HB1xp67`` each: 277 scan inputs, 11 data inputs and 205 write-data inputs
+of the buffer's SRAMs, whose hold rests on the macros' typical-only views
+(estimate). A delay cell ahead of one input made its net lighter, so 22
+other loads of those nets came out under the target and were padded in a
+second round. No padded endpoint lost its setup room: the smallest setup
+slack at SS among them is 104.7 ps. All figures in this section are the
+stage's own, on release 1.0's extraction with the changed nets estimated
+from placement, and are not sign-off figures.
+
+The first legalization left one delay cell without a free site
+(``DPL-0036``), because every free site of the block holds a filler cell;
+the windows around the new cells were widened and the second legalization
+placed all 549.
+
+The incremental global route gave no guide to 47 of the 1,093 changed nets,
+among them the old data nets of bit 0 (2 pins), and connecting a pin of
+each again did not change that. Those nets get guides by hand. A first form
+with the whole net's box on M1 was replaced by M1 over each pin's cell and
+M2 and M3 over the pins' box.
+
+Detailed route of the changed nets
+==================================
+
+The route of the changed nets does not converge. Every start of the route
+session stood at 0 violations after a tenth of its first pass and at over a
+million after a fifth:
+
+.. code-block:: text
+
+   [INFO FLW-0938] Filler cells taken out before the route: 188270
+       Completing 10% with 0 violations.
+       Completing 20% with 1053569 violations.
+       Completing 30% with 1375771 violations.
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+     marker -- src: net26639
+       bbox = ( 184.86, 115.506 ) - ( 184.896, 115.524 ) on Layer M3
+
+The first start, with the fill of release 1.0 in place, ran out of memory
+at 38 GB while a sign-off run shared the machine. Taking the fill out
+before the route, guides by hand in place of the first form, and guides by
+hand for every changed net in place of the global router's gave the same
+count. Two bisections on scratch copies of the stage gave:
+
+.. table:: Route trials on scratch copies, first pass
+
+   =====================================  ======  ===========  =========================
+   Edits                                  Nets    Violations   Result
+                                                  at 20%
+   =====================================  ======  ===========  =========================
+   one net of release 1.0 taken off and   1       0 (at 30%)   see below
+   given guides by hand, no new cell
+   counters only (56 cells)               208     1,060,734    3,539,355 at the end of
+                                                               the pass; the session
+                                                               then stopped in the
+                                                               router's connectivity
+                                                               check
+   =====================================  ======  ===========  =========================
+
+At the end of that pass the router's connectivity check listed 11,646 nets
+with pins not reached, among them nets that the ECO did not touch
+(``net21635``, ``eco_slew_net_029372`` of release 1.0's own ECO). The
+markers lie next to the new cells, on scan-enable nets that keep their
+wires. The cause was not found in this session. The patch route of release
+1.0's ECO (two nets, run R19) had 0 violations on a block that had not yet
+been through the threshold-voltage swaps, fill and final report; whether
+that difference matters is the first thing to try next.
+
+Not done
+========
+
+* No routed ECO block exists, so there is no GDS, no hand-off view, no
+  sign-off run of the ECO's configuration, no own check on it, and no
+  figure after the ECO for timing, insertion, skew, IR drop, DRC or LVS.
+  The ``[frozen]`` items, the goals and the tool's ``cells_added``,
+  ``cells_removed`` and ``nets_rerouted`` are therefore unmeasured.
+* The function of release 1.1 is checked on RTL only: the ECO
+  configuration's lock, design, bench, mutants and coverage pass (CI), and
+  its planted fault (release 1.0's counter) fails the bench. Its synthesis
+  (``make eco1-synth``) ran; equivalence of an ECO netlist was not run.
+

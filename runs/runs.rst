@@ -12,7 +12,9 @@ setup at the slow corner with ideal clocks, 5% derates, 10% on the macros and
 slack after its hold repair (10 ps margin, both corners), with propagated
 clocks and placement parasitics. For a routed run both are the sign-off
 command's worst figures over both modes and all corners, on extracted
-parasitics. Overflow and DRC are given once the stage
+parasitics. Run R20's are the ECO stage's own figures before its route, on
+the extraction of release 1.0's block with the changed nets estimated from
+placement. Overflow and DRC are given once the stage
 that measures them has run. Timing that rests on the macros' typical-only
 views is an estimate.
 
@@ -56,4 +58,7 @@ views is an estimate.
    R19   clean clone of ``be30f0d``,  192       sign-off        +6.0       0            +4.0    0          0     80,586 routed    r19
          flow of ``d91ea61`` from                   (release)
          the ECO stage
+   R20   R19 final block, counter     192       ECO edits       +6.0       0            +10.5   --         --    81,135 placed    r20
+         ECO of ``eco/eco1.tcl``                    (route
+                                                    stopped)
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

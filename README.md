@@ -36,11 +36,36 @@ time, with the clock root sized in the ECO stage (351.6 ps in run R18;
 three earlier trees missed it). `signoff/pending` is gone. Timing and power
 that rest on the macros' typical-only views are estimates.
 
+**Release 1.1 is not made yet.** It changes one function as an ECO on the
+1.0 block: the eight event counters hold at 0xFFFF instead of wrapping
+(specification, section 12; interface, sections 3 and 4). Done so far:
+
+- The RTL, model and testbench changes are patches under `eco/` that
+  `make eco1-src` applies to a copy, and `signoff/cashmere_bwa_eco1.toml`
+  (with the locked `signoff/cashmere_bwa_eco1.limits.toml`) runs the
+  function checks on that copy. Its lock, design, bench (12 runs, with the
+  tests `saturate` and `clear_saturated` and a unit testbench of the
+  register block), mutants (29 of 30, 20 of 20) and coverage (99.8% lines,
+  99.2% branches with the unit benches) pass, in CI too, and its planted
+  fault (release 1.0's counter) fails the bench.
+- `make eco1-synth` synthesizes the patched RTL with the block's script.
+- The ECO stage (`eco/eco1.tcl`, `make eco1`) makes the edits on the 1.0
+  final database: 56 cells for the counters and 493 delay cells for hold,
+  every 1.0 cell locked, with setup at SS unchanged (+6.0 ps) and hold at FF
+  at 10.5 ps in the stage's own pre-route timing (run R20).
+
+Open: the detailed route of the 1,093 changed nets does not converge (over
+a million violations within the first pass, `runs/r20_counter_eco.rst`),
+so there is no routed ECO block, and no views, sign-off run, own checks,
+`[frozen]` figures or goals of release 1.1 yet. `make signoff-eco1` stops
+in that route.
+
 Run R18, on run R15's routed block through later ECO sessions, gave
 **SIGNOFF PASS** with `--record` (28 checks passed; record
 `runs/r18_register_swaps.rst`), but with `core_clk` insertion at SS over
 its limit (351.6 ps) and not from one `make signoff` of a clean checkout.
-Its figures are the committed record.
+Its figures were the committed record until a `--record` run of its own on
+run R19's block renewed `runs/signoff.csv`.
 
 The flow goals keep the dates of unchanged sources between checkouts
 (`scripts/source_dates.py`), so a later checkout of the same flow sources
@@ -102,13 +127,28 @@ No own check misses, so `signoff/pending` is gone. Known weaknesses:
   trunk wire takes about 48 ps. `core_clk` insertion at SS meets its limit
   without that (345.7 ps, 4.3 ps to spare), after a root sized in the ECO
   stage (`runs/r19_clock_root.rst`).
+- Release 1.1's directed counter tests are tests of the patched top-level
+  testbench (`saturate`, `clear_saturated`), added to two existing runs
+  because the sign-off command takes at most 12 bench runs; they are not
+  files under `tests/cases/`, whose format describes resize header
+  sequences only. FRAMING and URGENT reach 0xFFFF from the ports; all eight
+  counters reach it in the unit testbench of the register block
+  (`tb/bwa_core_regs_tb.sv`), since the others take at most one event per
+  12-beat block and DROP_FULL cannot be raised from the ports.
+  `clear_saturated` is timed to the 1.176 ns core period and fails with a
+  message at any other.
+- The integration datasheet's derived hold table (section 8) is still run
+  R15's; its port timing tables (section 7.1) are generated from run R19's
+  views (`make port-timing`).
 - The worst hold slack is 4.0 ps at FF (a scan input inside the picker,
   whose capture clock comes from another tap column 60.6 ps later), which
   leaves little margin at the integrating level (integration datasheet,
   hold budget), where flat timing can read a block's inner hold a few ps
   worse than the block alone. A scratch session on run R18's final block
   (FF, `func`, its SPEF) found 32 endpoints within 8 ps of hold: 30 scan
-  inputs and two inputs of one bank's write data. The worst one sits
+  inputs and two inputs of one bank's write data. On run R19's block the
+  ECO stage of release 1.1 reads 106 endpoints under 8 ps and 471 under
+  10.5 ps at FF; its delay cells are placed but not routed (run R20). The worst one sits
   behind RVT hold buffers, which have no slower flavour for the swap
   session, and the ECO stage does not yet add buffers there.
 - The repair after global routing is bounded at 150 iterations.
@@ -162,6 +202,7 @@ with the scan flops swapped in. The flow uses that outline from run R5.
 | `runs/` | run table, run records, layout picture |
 | `scripts/` | CI steps, floorplan check, own sign-off checks |
 | `tests/cases/` | directed test inputs written for this project |
+| `eco/` | release 1.1: patches, the ECO's design list, ECO stage, its make steps and sign-off script |
 
 ## Tools
 
@@ -177,7 +218,9 @@ make ci
 ```
 
 It runs the sign-off command's lock, design, bench (with the unit testbenches
-of the picker and the line receiver), mutants and coverage checks, and beside
+of the picker and the line receiver), mutants and coverage checks, the same
+checks of release 1.1's configuration on its patched copy of the sources
+(`make eco1-src` first), and beside
 them the flow through global placement with its own checks of constraints,
 macros and supplies, the early sign-off run and the floorplan and scan check
 on a copy of the global placement that is legalized without repair
@@ -201,7 +244,13 @@ repair, route, swaps; `make eco-routed` stops after the second),
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
-`make shift-cuts`.
+`make shift-cuts`. For release 1.1: `make eco1-src` (the patched copy in
+`build/eco1/src`), `make eco1-synth`, `make eco1` (the ECO stage, in two
+sessions: edits, then the route of the changed nets), `make views-eco1`,
+`make signoff-eco1` (views, `signoff run signoff/cashmere_bwa_eco1.toml`
+and the own checks on the ECO block; `SIGNOFF_RELEASE=1` as for
+`make signoff`), and `make port-timing` or `make port-timing-eco1`, which
+write `doc/port_timing.rst` from the read-back files of the views.
 `scripts/setup_classes.tcl` classes the failing setup endpoints of a routed
 database, and `scripts/ir_map.py` draws the IR drop map of a sign-off run.
 The own checks take `NETLIST=...` or `ODB=...` to
@@ -209,9 +258,10 @@ judge another database.
 
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
-`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`), and `bench-odd` and
+`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`, `eco1-synth`,
+`eco1`, `views-eco1`, `signoff-eco1`), and `bench-odd` and
 `bench-odd-bad`, whose bench build is also kept by date, start by setting
-each tracked source under `rtl/`, `flow/`, `scripts/` and `signoff/`,
+each tracked source under `rtl/`, `flow/`, `scripts/`, `signoff/` and `eco/`,
 `design.json`, `Makefile` and the `.mk` files back to its date in
 `build/source_dates.json` when its content hash matches, and write that file
 again when they end (`scripts/source_dates.py`). A fresh checkout of a built
