@@ -263,3 +263,21 @@ Open
   slew buffer of run R17 (2 nets, 0 violations, 41 minutes) but not here
   (4 nets with both clock nets of the root), which leaves the trunk
   reroute on M6 and M7 without a working route step.
+
+Record run
+==========
+
+``runs/signoff.csv`` held run R18's figures until a run of its own with
+``--record`` on run R19's final block, from the checkout of commit
+``18da14b`` (release 1.0's RTL, flow and sign-off configuration unchanged),
+wrote run R19's. The command's last lines:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_gbps=108.84 synth_cells=74951 die_area_um2=91435 core_area_um2=88209 cell_area_um2=10439 wire_length_um=1.0039e+06 power_mw=101.91 period_ns=1.176 setup_slack_ns=0.005984 hold_slack_ns=0.003971 timed_endpoints=46311 exceptions=22 excepted_endpoints=312 max_delays_ns=11.176
+   SIGNOFF PASS cashmere_bwa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first start of that run was killed when the machine ran out of memory
+while a detailed-route trial and a CI run shared it.
+

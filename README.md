@@ -65,7 +65,10 @@ Run R18, on run R15's routed block through later ECO sessions, gave
 `runs/r18_register_swaps.rst`), but with `core_clk` insertion at SS over
 its limit (351.6 ps) and not from one `make signoff` of a clean checkout.
 Its figures were the committed record until a `--record` run of its own on
-run R19's block renewed `runs/signoff.csv`.
+run R19's block (`signoff run signoff/cashmere_bwa.toml --record` on the
+checkout of commit `18da14b`, whose 1.0 sources equal release 1.0's) gave
+SIGNOFF PASS (28 checks passed) and renewed `runs/signoff.csv` with run
+R19's figures (record R19, section "Record run").
 
 The flow goals keep the dates of unchanged sources between checkouts
 (`scripts/source_dates.py`), so a later checkout of the same flow sources
@@ -164,12 +167,14 @@ No own check misses, so `signoff/pending` is gone. Known weaknesses:
   budget).
 - The shift-mode hold cuts are proved on the netlist with the TT Liberty
   functions only.
-- CI is near its aim of 20 minutes, with little margin. Since commit
-  `d993e76` it stops at global placement; a local run of `.ci/run` on a
-  clean clone of commit `fdc41e1` (`CI=true`, empty `HOME`) took 18 min
-  41 s and passed all five steps, with the release candidate's placement
-  and tree steps on the same machine (40 min 35 s for `d993e76` while a
-  detailed route shared the machine).
+- CI is at its aim of 20 minutes, with no margin. Since commit `d993e76`
+  it stops at global placement. Release 1.1's function checks run beside
+  the others and took 6 min 39 s alone; nothing was moved out of CI for
+  them. A local run of `.ci/run` on a clean clone of commit `18da14b`
+  (`CI=true`, empty `HOME`) passed all six steps in 20 min 15 s. For its
+  first few minutes a sign-off run (killed when the machine ran out of
+  memory) and a detailed-route trial (stopped) shared the machine. The
+  five steps of `fdc41e1` took 18 min 41 s before.
 
 ## RTL freeze
 
