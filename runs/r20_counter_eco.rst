@@ -146,14 +146,40 @@ count. Two bisections on scratch copies of the stage gave:
                                                                check
    =====================================  ======  ===========  =========================
 
+Three more trials narrowed it down. All started from release 1.0's routed
+block before fill (``5_1_grt.odb``) and ran the first pass only:
+
+.. table:: Route trials, first pass, from release 1.0's routed block before fill
+
+   ==================================================  ======  ================
+   Edits                                               Nets    Violations
+                                                               at 20%
+   ==================================================  ======  ================
+   counters only, as the stage makes them              208     1,060,849
+   the 56 counter cells placed where the stage         1       0 (0 at 40%)
+   placed them, their signal pins left open, one
+   net of release 1.0 taken off and guided by hand
+   the same, and the 128 counter register outputs      129     25 (36 at 50%)
+   taken off and guided by hand
+   ==================================================  ======  ================
+
+So neither the new cells' outlines nor the rerouted nets of release 1.0
+explode the route; connecting the new cells' pins does. A scan of the
+routed wires (``odb::dbWireDecoder``) over the counters-only copy found 36
+nets of release 1.0 with M2 wires or vias over the new cells, among them
+five clock leaf nets of the tap column and the scan-enable net ``net26639``
+of the markers above. Those nets keep their wires and have no guides, so
+the router can neither move them nor reach the new cells' pins past them.
+That is the likely cause. The next step is to keep the new cells off sites
+under such wires (placement blockages over them before the legalization)
+or to route the non-clock ones among them again.
+
 At the end of that pass the router's connectivity check listed 11,646 nets
 with pins not reached, among them nets that the ECO did not touch
 (``net21635``, ``eco_slew_net_029372`` of release 1.0's own ECO). The
 markers lie next to the new cells, on scan-enable nets that keep their
-wires. The cause was not found in this session. The patch route of release
-1.0's ECO (two nets, run R19) had 0 violations on a block that had not yet
-been through the threshold-voltage swaps, fill and final report; whether
-that difference matters is the first thing to try next.
+wires. The patch route of release 1.0's ECO (two nets, run R19) had 0
+violations; its one buffer happened to stand clear of such wires.
 
 Not done
 ========
