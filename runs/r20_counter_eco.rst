@@ -156,23 +156,30 @@ block before fill (``5_1_grt.odb``) and ran the first pass only:
                                                                at 20%
    ==================================================  ======  ================
    counters only, as the stage makes them              208     1,060,849
+   the same, with the 851 M1 wires and V1 vias         208     1,060,848
+   near the new cells as placement blockages
    the 56 counter cells placed where the stage         1       0 (0 at 40%)
    placed them, their signal pins left open, one
    net of release 1.0 taken off and guided by hand
    the same, and the 128 counter register outputs      129     25 (36 at 50%)
    taken off and guided by hand
+   the same as the third, and the 16 event and         17      50 (52 at 50%)
+   qualifier nets taken off and guided by hand
    ==================================================  ======  ================
 
-So neither the new cells' outlines nor the rerouted nets of release 1.0
-explode the route; connecting the new cells' pins does. A scan of the
+So neither the new cells' outlines nor the rerouting of release 1.0's nets
+explodes the route; connecting the new cells' pins does, and the count is
+the same to a few markers however the cells are placed. A scan of the
 routed wires (``odb::dbWireDecoder``) over the counters-only copy found 36
 nets of release 1.0 with M2 wires or vias over the new cells, among them
 five clock leaf nets of the tap column and the scan-enable net ``net26639``
 of the markers above. Those nets keep their wires and have no guides, so
-the router can neither move them nor reach the new cells' pins past them.
-That is the likely cause. The next step is to keep the new cells off sites
-under such wires (placement blockages over them before the legalization)
-or to route the non-clock ones among them again.
+the router can neither move them nor reach the new cells' pins past them
+on M2. Keeping the new cells off M1 wires and V1 vias did not help, so the
+M2 wires are the next suspect; this is not proved. The next trials are the
+new cells' pin access in the router's own report
+(``-output_guide_coverage``, ``-drc_report_iter_step 1``), and guides
+given to the non-clock nets among those 36.
 
 At the end of that pass the router's connectivity check listed 11,646 nets
 with pins not reached, among them nets that the ECO did not touch

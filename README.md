@@ -58,10 +58,11 @@ Open: the detailed route of the 1,093 changed nets does not converge (over
 a million violations within the first pass, `runs/r20_counter_eco.rst`),
 so there is no routed ECO block, and no views, sign-off run, own checks,
 `[frozen]` figures or goals of release 1.1 yet. `make signoff-eco1` stops
-in that route. Trials point at the new cells' sites: 36 nets of release 1.0
-(five clock leaf nets and a scan-enable net among them) have M2 wires or
-vias over them and keep those wires, so the router cannot reach the new
-cells' pins.
+in that route. Trials show that the route fails once the new cells' pins
+are connected: with the pins left open, or with only release 1.0's nets
+rerouted, it is clean. 36 nets of release 1.0 (five clock leaf nets and a
+scan-enable net among them) have M2 wires or vias over the new cells'
+sites and keep those wires; they are the leading suspect, not proved.
 
 Run R18, on run R15's routed block through later ECO sessions, gave
 **SIGNOFF PASS** with `--record` (28 checks passed; record
