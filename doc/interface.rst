@@ -91,8 +91,9 @@ the transfer.
    ======  ==========  ==========================================================
    7:0     service     service of the request
    15:8    tag         tag of the request
-   17:16   status      1 accepted, 2 rejected (rate outside the allowed range),
-                       3 busy (an accepted request still waits for its mark)
+   17:16   status      1 accepted, 2 rejected (rate outside the allowed range,
+                       or service disabled), 3 busy (an accepted request still
+                       waits for its mark)
    63:18   zero
    ======  ==========  ==========================================================
 
@@ -124,6 +125,11 @@ packet whatever their value.
 
 Kind 3 is reserved and forwarded unchanged, like a response.
 
+The ring node leaves reset on the third ``ring_clk`` edge that samples
+``ring_rst_n`` high. The upstream ring must carry 0x00 from the assertion of
+``ring_rst_n`` until then, and a packet whose first byte is sampled on the
+next edge is parsed.
+
 2.2 Hop-count addressing
 ------------------------
 
@@ -140,8 +146,9 @@ The response leaves only while the node's middle stage is between packets, so
 a packet already passing delays it, and the response then follows that packet
 directly. A packet whose start byte arrives while the response goes out is
 replaced by 0x00 bytes. A write response returns the write data, and a read
-that fails returns zero data. A local access answers about ten ``ring_clk``
-cycles after its first byte is sampled, and a core access about fifteen.
+that fails returns zero data. When no packet passes the node, a local access
+answers ten ``ring_clk`` cycles after its first byte is sampled, and a core
+access within sixteen at the rated clock periods.
 
 .. table:: Response status
 
@@ -168,8 +175,13 @@ zero. The ring-local registers answer in every state of the core.
    Address          Name          Type   Content
    ===============  ============  =====  =======================================
    0x0000           STATUS        ring   bit 0 core ready (read only), bit 1
-                                         core reset seen (sticky, write 1 to
-                                         clear)
+                                         core reset seen. Bit 1 is set on
+                                         every ``ring_clk`` edge on which
+                                         the ring node, out of its own
+                                         reset, sees the core reset
+                                         synchronized to ``ring_clk``. A
+                                         write of 1 or a ring reset clears
+                                         it.
    0x0001           SERVICES      ring   the ``SERVICES`` parameter, read only
    0x0100           FRAMES        core   accepted frames
    0x0101           DROP_BAD      core   blocks dropped as malformed
@@ -177,9 +189,12 @@ zero. The ring-local registers answer in every state of the core.
    0x0103           DROP_FULL     core   blocks dropped because the slot was full
    0x0104           FRAMING       core   framing errors
    0x0105           URGENT        core   critical and urgent grants
-   0x0106           STRAY_MARK    core   marks with no accepted request
+   0x0106           STRAY_MARK    core   marks with no accepted request, and
+                                         marks of disabled services
    0x0107           OVERRUN       core   requests while an answer was waiting
-   0x1000 + 16n     ENABLE        core   bit 0 service n enabled
+   0x1000 + 16n     ENABLE        core   bit 0 service n enabled. A write of
+                                         0 also clears the service's pending
+                                         flag (ANSWER bit 10).
    0x1001 + 16n     NOMINAL       core   bits 23:0 nominal rate
    0x1002 + 16n     ALLOWED_MIN   core   bits 23:0 allowed minimum
    0x1003 + 16n     ALLOWED_MAX   core   bits 23:0 allowed maximum
@@ -196,11 +211,21 @@ zero. The ring-local registers answer in every state of the core.
 The counters at 0x0100 to 0x0107 are 16 bits and hold at 0xFFFF, so that a
 count between two reads is never lost by a wrap. A write of any value clears
 one, and an event in the cycle of the clearing write is kept, so the counter
-then reads 1. In release 1.0 the counters count modulo 65,536 and an event at
-0xFFFF takes the counter to 0 (specification, section 12). Every other address, and every service register with n at or above
-``SERVICES``, answers bad address. NOMINAL, ALLOWED_MIN and ALLOWED_MAX can be
-written only while the service is disabled, and a write to an enabled service
-is refused. All other service fields are read only, and a write to them is
+then reads 1. Every other address, and every service register with n at or
+above ``SERVICES``, answers bad address. NOMINAL, ALLOWED_MIN and ALLOWED_MAX
+can be written only while the service is disabled, and a write to an enabled
+service is refused. Disabling a service drops its later blocks, and the frames
+already buffered are still read out at its active rate.
+
+A service is reconfigured by writing ENABLE 0, its rate fields, then ENABLE 1.
+The write of 0 cancels a resize that is accepted and not yet marked. While the
+service is disabled, its headers still reach the adjustment unit. A request in
+them is answered rejected, and a mark in them is counted as a stray mark and
+changes no rate. Every request in a block that is not malformed is therefore
+answered exactly once, and the far end can resize the service again once it is
+enabled. A malformed block (rule 1 of the specification, section 4.1) is
+dropped whole, so a request in it is not answered.
+All other service fields are read only, and a write to them is
 refused. After a core reset every service is disabled and all fields read
 zero.
 
@@ -228,15 +253,21 @@ resource is given below, or the order is stated to be free.
                                              two cycles
    a ring access and the initialization      the ring access is answered not
    on one memory row                         ready until initialization ends
-   a ring write and the header pipeline on   cannot happen: rate fields are
-   one memory row                            written only while the service is
-                                             disabled, and its headers are then
-                                             dropped
+   a ring write and the header pipeline on   rate fields are written only while
+   one memory row                            the service is disabled, and its
+                                             headers then pass the adjustment
+                                             unit alone, whose ring write waits
+                                             for the header's write-back
    a ring read and the header pipeline on    order free: the read returns the
    one memory row                            value before or after the update
    a ring write of ENABLE and a header of    the header is checked against the
    that service                              enable as registered on its W0
-                                             edge
+                                             edge. A write of 0 clears the
+                                             pending flag after every header
+                                             checked before it.
+   a request or a mark of a disabled         the request is answered rejected,
+   service                                   and the mark is counted as a stray
+                                             mark
    urgent and round-robin grants in one      critical first, then urgent, then
    cycle                                     credit; round robin within a class
    a sweep credit and a grant of one         both apply: the grant's take is
@@ -253,9 +284,10 @@ resource is given below, or the order is stated to be free.
    a request while the service's answer      not evaluated and not answered;
    still waits                               counted as a request overrun
    ``rovh_ready`` low for a long time        answers wait in the staging
-                                             register and as waiting flags;
-                                             each is sent once, in order per
-                                             service
+                                             register and as waiting flags.
+                                             Each is sent once, in order per
+                                             service, and the order across
+                                             services is free.
    a header whose target slot holds an       payload dropped and counted; the
    unstarted complete frame                  header passes through the count
                                              loop and the adjustment unit as a
@@ -268,7 +300,6 @@ resource is given below, or the order is stated to be free.
    a core reset during a ring access         answered not ready; the sticky
                                              core-reset bit is set
    an event while its counter reads 0xFFFF   the counter stays at 0xFFFF
-                                             (release 1.0: it wraps to 0)
    an event in the cycle of a clearing       the clear is applied and the
    write of its counter, at 0xFFFF or at     event is kept: the counter reads
    any other value                           1

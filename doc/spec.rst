@@ -189,8 +189,10 @@ their results no later than edge H+10. Every header is followed by eleven
 beats, so the next header of any service reaches W1 at H+12 or later. All state
 written by one header is therefore in memory before the next header of the
 same service is read, and the header pipeline needs no bypass. A header
-dropped by rule 1 or 2 enters neither unit. A header dropped by rule 3 enters
-both as a header of count 0, so that its mark and request are still handled.
+dropped by rule 1 enters neither unit. A header dropped by rule 2 enters the
+adjustment unit alone, flagged as disabled, so that its request is answered.
+A header dropped by rule 3 enters both as a header of count 0, so that its
+mark and request are still handled.
 
 4. Units
 ========
@@ -202,7 +204,7 @@ The line receiver holds the pin registers, the beat position counter, the
 header check and the word pairing. A header is checked at W1 in the order
 below, and the first rule that holds decides. A dropped block is counted once
 in the named counter, and no memory or per-service state is touched by it,
-except the header pipeline pass of a block dropped by rule 3.
+except by the header pipeline pass of a block dropped by rule 2 or 3.
 
 .. table:: Header checks at W1
 
@@ -210,7 +212,9 @@ except the header pipeline pass of a block dropped by rule 3.
    Rule  Condition                                           Outcome
    ====  ==================================================  ====================
    1     service >= ``SERVICES`` or count > 11               drop, malformed
-   2     service not enabled                                 drop, disabled
+   2     service not enabled                                 drop, disabled;
+                                                             header to the
+                                                             adjustment unit
    3     count > 0 and the target slot holds a complete      payload dropped,
          frame that the reader has not started               slot full; header
                                                              handled as count 0
@@ -400,7 +404,7 @@ into the service's active rate with a first-order sigma-delta step.
    Bits    Field          Meaning
    ======  =============  =====================================================
    23:0    nominal        nominal rate, 8.16
-   31:24   residue        sigma-delta residue, signed
+   31:24   residue        sigma-delta residue, signed, -128 to 127
    47:32   frames         headers handled for the service, wrapping
    63:48                  zero
    ======  =============  =====================================================
@@ -415,7 +419,7 @@ stored residue r, with a target fill of 11 beats:
    ==================  ========================================================
    v                   r + (f - 11)
    y                   +1 if v >= 0, else -1
-   new residue         v - 8y
+   new residue         v - 8y, saturated to -128 and 127
    base                pending rate if the header marks an accepted request,
                        else nominal
    corrected           base + y * (c * 4096)
@@ -426,9 +430,13 @@ stored residue r, with a target fill of 11 beats:
    frames              frames + 1
    ==================  ========================================================
 
-The residue stays within -19 to 18, so it never saturates. The allowed range
-and the mark decision come from the adjustment unit in the same header
-pipeline.
+While the fill stays within 3 to 19 beats at every header, the residue stays
+within -8 to 7. A fill below 3 or above 19 moves it by ``|f - 11| - 8`` a
+header, so a service whose far end's rate differs from its nominal rate by
+more than c * 4096 drives the residue to -128 or 127, where it saturates. v is
+formed in 10 bits (-139 to 147), so y always has the sign of v. The allowed range and the mark decision come from the adjustment unit in
+the same header pipeline. Headers of a disabled service do not enter the
+count loop.
 
 4.6 Adjustment unit (``bwa_adjust``)
 ------------------------------------
@@ -451,8 +459,10 @@ answer-waiting flags.
    ======  ================  ===================================================
 
 A header is handled in this order. The mark comes first, then the request.
+The header of a disabled service is handled as if its pending flag were clear
+and its request out of range, and it writes pending 0.
 
-.. table:: Resize handling of one accepted header
+.. table:: Resize handling of one header that passes the header pipeline
 
    ==============================================  ============================
    Case                                            Outcome
@@ -460,12 +470,13 @@ A header is handled in this order. The mark comes first, then the request.
    mark, pending set                               pending rate becomes the
                                                    nominal rate from this
                                                    frame on, pending cleared
-   mark, pending clear                             ignored, counted as a stray
+   mark, pending clear, or service disabled        ignored, counted as a stray
                                                    mark
    request, the service's answer still waiting     no answer, counted as a
                                                    request overrun
    request, pending set (after the mark step)      answer busy
-   request, rate outside the allowed range         answer rejected
+   request, rate outside the allowed range, or     answer rejected
+   service disabled
    request, otherwise                              answer accepted, pending
                                                    set, pending rate stored in
                                                    the sweep word
@@ -486,9 +497,18 @@ the memory port first, a ring access second and the search third. The pending
 rate is written only after the read for a mark in the same header has
 returned. The edges of the pipeline are given in section 11.2.
 
+The header of a disabled service never writes the count loop, so the rates
+of a service that is being reconfigured change only by ring writes. A ring
+write of 0 to ENABLE is also passed to the adjustment unit as a register
+write that clears the service's pending flag. It takes the memory port by the
+rules of a field write, so it lands after the write-back of every header
+checked before the enable changed. A pending flag left by a mark that rule 1
+dropped is therefore cleared when the service is reconfigured.
+
 The far end sends at most one request per service before it receives the
 answer, and marks only after an accepted answer. The model check of this
-protocol (section 11) covers both rules.
+protocol (section 11) covers both rules, with enables and disables by the
+host at any time.
 
 4.7 Ring node and crossing
 --------------------------
@@ -500,8 +520,8 @@ The crossing (``bwa_cdc_bridge``) is a four-phase handshake. The request
 and the response (status, data) is held stable while its acknowledge level is
 high. Each level passes through a two-flop synchronizer. The core register
 block (``bwa_core_regs``) decodes core addresses, keeps the enables and the
-counters, and reaches the memories through ports of their units.
-From release 1.1 its event counters hold at 0xFFFF (section 12.1).
+event counters, which hold at 0xFFFF until cleared, and reaches the memories
+through ports of their units.
 
 4.8 Client port (``bwa_client_tx``)
 -----------------------------------
@@ -583,9 +603,10 @@ clears its handshake state, so that a request whose level it has not yet seen
 is never acted on. A request that the core has already taken completes, and
 its response is discarded. Traffic continues through a ring reset.
 
-The first cycle after each reset is ordinary: a line beat in the first cycle
-with ``line_ready`` high is accepted, and a ring packet whose first byte
-arrives on the first edge after the ring reset ends is parsed.
+The first cycle after each reset is ordinary. A line beat in the first cycle
+with ``line_ready`` high is accepted, and a ring packet whose first byte is
+sampled on the first edge after the ring node leaves reset is parsed. Bytes
+sampled while the node is in reset are dropped (interface, section 2.1).
 
 A reset input must stay low for at least ten cycles of the slower clock that
 samples it, so that both domains see it and the sticky core-reset bit is set.
@@ -920,11 +941,21 @@ of the service is answered busy.
 
 Decision: a header dropped by rule 3 loses only its payload. It passes through
 the header pipeline as a header of count 0, with its mark and request, and the
-block is counted in DROP_FULL. Rules 1 and 2 still drop the whole header,
-because a malformed header cannot be trusted and a disabled service is being
-configured. Rule 3 is expected to be rare, because a service is drained before
-its third frame is checked (4.2), but a single drop would otherwise lock the
-protocol of that service until it is reconfigured.
+block is counted in DROP_FULL. Rule 3 is expected to be rare, because a
+service is drained before its third frame is checked (4.2), but a single drop
+would otherwise lock the protocol of that service.
+
+**Mark or request of a disabled service.** A header dropped by rule 2 that
+never reaches the adjustment unit leaves the same lock: a request in it is
+never answered, and a mark in it leaves the pending flag set, so every later
+request is answered busy even after the service is enabled again.
+
+Decision: the header of a disabled service passes the adjustment unit, flagged
+as disabled, and is answered as in section 4.6 (request rejected, mark stray,
+no count loop write). A ring write of 0 to ENABLE clears the pending flag, so
+reconfiguring a service also clears a flag that a mark dropped by rule 1 left
+set. Rule 1 still drops the whole header, because a malformed header cannot be
+trusted.
 
 **Search read and new answer meet at the staging register.** The search reads a
 waiting answer from the memory one edge before the data reaches the staging
@@ -968,8 +999,10 @@ follows.
   before the pending flag is known.
 * A new answer is offered to the staging register once, at H+3. When it is not
   taken, it waits in memory with its flag.
-* The search picks the first waiting flag from the service after its last
-  pick.
+* The search picks the next waiting flag in round-robin order after its last
+  pick, from the flags as they stood three edges before its read. A flag set
+  on either of the two edges before the read can therefore be passed over for
+  one round.
 * An answer in the staging or output register is not waiting. A second request
   of that service, which only a far end that breaks its rule sends, is
   evaluated and answered after the first.
@@ -1014,55 +1047,27 @@ which the bench has to force in the picker.
 12. Releases
 ============
 
-12.1 Release 1.1 counters
--------------------------
+Release 1.1 changes three functions of release 1.0. Its ports, register map
+and floorplan are those of release 1.0, and its block is laid out again from
+synthesis with the same flow.
 
-Release 1.1 changes one function of release 1.0. The eight event counters of
-the core register block (FRAMES to OVERRUN, 0x0100 to 0x0107) hold at 0xFFFF
-instead of wrapping to 0, so that software that reads them less often than
-every 65,536 events sees a full counter and not a small count. A write still
-clears a counter, and an event in the cycle of the clearing write is still
-kept. Ports, pins, register map, ring timing and every other function are
-those of release 1.0 (interface, sections 3 and 4).
+.. table:: Changes of release 1.1
 
-In the register block each counter's increment is taken only while the
-counter is below 0xFFFF. The clear has priority as before, so a clear on the
-edge of an event loads 1 also from 0xFFFF.
+   ==========================  ================================================
+   Function                    Release 1.1 (release 1.0)
+   ==========================  ================================================
+   event counters (0x0100 to   hold at 0xFFFF until cleared (wrap to 0)
+   0x0107)
+   count-loop residue          v in 10 bits, residue saturated at -128 and 127
+                               (8 bits, wrapping, so y could flip at a wrap)
+   header of a disabled        passes the adjustment unit: request answered
+   service                     rejected, mark counted as stray (dropped whole,
+                               so a request was never answered and a mark
+                               could leave the pending flag set)
+   ring write of 0 to ENABLE   clears the service's pending flag through the
+                               adjustment unit (no effect on the resize state)
+   ==========================  ================================================
 
-12.2 Change as an ECO
----------------------
-
-Release 1.0 stays buildable as it is. Its RTL, flow scripts and sign-off
-configuration are unchanged, and the 1.1 change to the RTL, the reference
-model and the testbench is kept as patches that make applies to a copy. The
-layout of 1.1 is made from the final routed database of 1.0 by a scripted
-ECO stage, with every cell of 1.0 left in place.
-
-In the netlist of 1.0 each counter's event enters the increment logic as the
-inverted output of its source register, and one qualifier, low while the
-counter is cleared or reset, forces bits 1 to 15 to zero. The ECO builds an
-all-ones detect of the counter's 16 register outputs (three ``OR5x1``, an
-``OR4x1`` and an ``INVx1``). The carry chain then reads the event as absent
-while the counter is full (an ``OR2x2`` on the event), so bits 1 to 15 hold
-at 1, and bit 0 keeps the plain event and is set while the counter is full
-and the qualifier is high (an ``AO21x1`` ahead of its register). A clear on
-the edge of an event therefore still loads 1. The qualifier comes from the
-address decode late in the cycle, so it is kept off the carry chain: with it
-on the event, the stage read -308.4 ps of setup at SS before the route.
-These are seven cells a counter, placed in free sites next to the counter's
-registers, and only their nets, the event nets, the qualifiers, the bit 0
-data nets and the counters' register outputs change.
-
-The same ECO raises the thinnest hold margins of release 1.0. Its worst hold
-slack at FF, +4.0 ps, is on scan inputs in the picker whose capture clock
-comes from another tap column about 60 ps after the launch clock, behind RVT
-hold buffers that cannot be slowed further by a swap. Each endpoint under
-10.5 ps at FF in the stage's own timing (the flow's hold margin of 10 ps and
-0.5 ps for the difference between its extraction and sign-off's) gets one
-delay cell (``HB1xp67``) ahead of its input, where its setup slack at SS
-leaves at least 40 ps. The stage's timing is read again after the cells
-go in, because a delay cell makes the other loads of its net earlier.
-
-The edits of this ECO are made and checked before routing (run R20), but
-the detailed route of its changed nets does not yet converge, so release
-1.1 has no routed block yet.
+In the register block each counter's increment is taken only while the counter
+is below 0xFFFF. The clear has priority, so a clear on the edge of an event
+loads 1 also from 0xFFFF.

@@ -7,6 +7,7 @@ module bwa_adjust (
   input  logic rst_n,
   output logic init_done,
   input  logic header_valid,
+  input  logic header_disabled,
   input  logic [7:0] header_service,
   input  logic header_mark,
   input  logic header_request,
@@ -45,6 +46,7 @@ module bwa_adjust (
   logic [7:0]  init_row;
 
   logic        step_valid;
+  logic        step_disabled;
   logic [7:0]  step_service;
   logic        step_mark;
   logic        step_request;
@@ -54,6 +56,7 @@ module bwa_adjust (
   logic        step_waiting;
   logic [63:0] word;
   logic        word_pending;
+  logic        pending_live;
   logic        pending_kept;
   logic        step_answer;
   logic        out_of_range;
@@ -130,7 +133,7 @@ module bwa_adjust (
       pending_read_valid <= 1'b0;
     end else begin
       step_valid <= header_valid;
-      pending_read_valid <= header_valid & header_mark;
+      pending_read_valid <= header_valid & header_mark & ~header_disabled;
     end
   end
 
@@ -145,6 +148,7 @@ module bwa_adjust (
   always_ff @(posedge clk) begin
     if (header_valid) begin
       step_service <= header_service;
+      step_disabled <= header_disabled;
       step_mark <= header_mark;
       step_request <= header_request;
       step_tag <= header_tag;
@@ -159,11 +163,14 @@ module bwa_adjust (
   // Mark and request decision, H+2
   // --------------------------------------------------------------------------
 
+  // A disabled service takes no resize: its pending flag is cleared, its
+  // mark is a stray mark and its request is answered rejected.
   assign word_pending = word[58];
+  assign pending_live = word_pending & ~step_disabled;
 
-  assign pending_kept = word_pending & ~step_mark;
+  assign pending_kept = pending_live & ~step_mark;
   assign step_answer = step_request & ~step_waiting;
-  assign out_of_range = (step_rate < word[23:0]) | (step_rate > word[47:24]);
+  assign out_of_range = (step_rate < word[23:0]) | (step_rate > word[47:24]) | step_disabled;
 
   always_comb begin
     if (pending_kept) begin
@@ -187,10 +194,10 @@ module bwa_adjust (
       count_overrun <= 1'b0;
     end else begin
       decide_valid <= step_valid;
-      limit_stage <= decide_valid;
+      limit_stage <= decide_valid & ~step_disabled;
       limit_valid <= limit_stage;
       pending_write_valid <= limit_stage & answer_accepted;
-      count_stray_mark <= step_valid & step_mark & ~word_pending;
+      count_stray_mark <= step_valid & step_mark & ~pending_live;
       count_overrun <= step_valid & step_request & step_waiting;
     end
   end
@@ -205,7 +212,7 @@ module bwa_adjust (
       decide_pending <= pending_kept | step_accepted;
       limit_min <= word[23:0];
       limit_max <= word[47:24];
-      limit_use_pending <= step_mark & word_pending;
+      limit_use_pending <= step_mark & pending_live;
     end
   end
 
@@ -411,7 +418,15 @@ module bwa_adjust (
     end
   end
 
-  assign cfg_word = cfg_field[0] ? {word[63:48], cfg_wdata, word[23:0]} : {word[63:24], cfg_wdata};
+  // Field 3 is the ENABLE write of 0, which clears the pending flag: a
+  // reconfigured service starts with no resize.
+  always_comb begin
+    case (cfg_field)
+      2'd0:    cfg_word = {word[63:24], cfg_wdata};
+      2'd1:    cfg_word = {word[63:48], cfg_wdata, word[23:0]};
+      default: cfg_word = {word[63:59], 1'b0, word[57:0]};
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Adjustment memory

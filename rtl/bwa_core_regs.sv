@@ -73,6 +73,7 @@ module bwa_core_regs #(
   logic             to_sweep;
   logic             remote;
   logic             enable_write;
+  logic             enable_clear;
   logic [7:0]       counter_clear;
   logic [23:0]      local_data;
 
@@ -139,9 +140,12 @@ module bwa_core_regs #(
 
   assign status_ok = status == STATUS_OK;
 
-  // field owners: 1, 6 count loop; 2, 3, 7 adjustment; 4, 5 sweep
+  // field owners: 1, 6 count loop; 2, 3, 7 adjustment; 4, 5 sweep. A write
+  // of 0 to ENABLE also goes to the adjustment unit, which clears the
+  // service's pending flag.
+  assign enable_clear = service_hit && field == 3'd0 && access_write && !access_wdata[0];
   assign to_count  = service_hit && (field == 3'd1 || field == 3'd6);
-  assign to_adjust = service_hit && (field == 3'd2 || field == 3'd3 || field == 3'd7);
+  assign to_adjust = service_hit && (field == 3'd2 || field == 3'd3 || field == 3'd7) || enable_clear;
   assign to_sweep  = service_hit && (field == 3'd4 || field == 3'd5);
   assign remote    = to_count || to_adjust || to_sweep;
 
@@ -187,14 +191,15 @@ module bwa_core_regs #(
   assign counter_event = {count_overrun, count_stray_mark, count_urgent, count_framing,
                           count_drop_full, count_drop_off, count_drop_bad, count_frames};
 
-  // An event in the cycle of a clear is kept
+  // An event in the cycle of a clear is kept. A counter holds at 0xFFFF,
+  // so that a count between two reads is never lost by a wrap.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!rst_n) begin
         counter[i] <= '0;
       end else if (counter_clear[i]) begin
         counter[i] <= {15'd0, counter_event[i]};
-      end else begin
+      end else if (counter[i] != 16'hFFFF) begin
         counter[i] <= counter[i] + {15'd0, counter_event[i]};
       end
     end
@@ -211,7 +216,7 @@ module bwa_core_regs #(
 
   assign adjust_cfg_write   = access_write;
   assign adjust_cfg_service = service;
-  assign adjust_cfg_field   = {field[2], field[0] && !field[2]};
+  assign adjust_cfg_field   = (field == 3'd0) ? 2'd3 : {field[2], field[0] && !field[2]};
   assign adjust_cfg_wdata   = access_wdata;
 
   assign sweep_cfg_service  = service;

@@ -38,9 +38,10 @@ module bwa_count_loop (
   logic [3:0]  step_count;
   logic [47:0] step_word;
   logic [23:0] step_nominal;
-  logic [7:0]  step_residue_offset;
+  logic [8:0]  step_residue_offset;
   logic [15:0] step_frames;
-  logic [7:0]  residue_sum;
+  logic [9:0]  residue_sum;
+  logic [9:0]  residue_next;
   logic        step_up;
   logic [7:0]  step_residue;
 
@@ -113,7 +114,7 @@ module bwa_count_loop (
   always_ff @(posedge clk) begin
     if (word_valid) begin
       step_nominal <= step_word[23:0];
-      step_residue_offset <= step_word[31:24] - FILL_TARGET;
+      step_residue_offset <= {step_word[31], step_word[31:24]} - {1'b0, FILL_TARGET};
     end
   end
 
@@ -127,12 +128,15 @@ module bwa_count_loop (
     end
   end
 
-  // H+3: fill from the picker, residue step
-  assign residue_sum = step_residue_offset + {3'd0, fill_beats};
+  // H+3: fill from the picker, residue step. v = r - 11 + f lies within
+  // -139 to 147 and is kept in 10 bits, so its sign is exact. The new
+  // residue saturates at -128 and 127, the limits of its field.
+  assign residue_sum  = {step_residue_offset[8], step_residue_offset} + {5'd0, fill_beats};
+  assign residue_next = residue_sum[9] ? residue_sum + 10'd8 : residue_sum - 10'd8;
 
   always_ff @(posedge clk) begin
     if (step_valid) begin
-      step_up <= ~residue_sum[7];
+      step_up <= ~residue_sum[9];
     end
   end
 
@@ -140,7 +144,13 @@ module bwa_count_loop (
     if (!rst_n) begin
       step_residue <= '0;
     end else if (step_valid) begin
-      step_residue <= residue_sum[7] ? residue_sum + 8'd8 : residue_sum - 8'd8;
+      if ($signed(residue_next) < -10'sd128) begin
+        step_residue <= 8'h80;
+      end else if ($signed(residue_next) > 10'sd127) begin
+        step_residue <= 8'h7F;
+      end else begin
+        step_residue <= residue_next[7:0];
+      end
     end
   end
 

@@ -30,6 +30,7 @@ module bwa_line_rx #(
   output logic [7:0] write_row,
   output logic [255:0] write_data,
   output logic header_valid,
+  output logic header_disabled,
   output logic [7:0] header_service,
   output logic [3:0] header_count,
   output logic header_mark,
@@ -117,9 +118,11 @@ module bwa_line_rx #(
 
   // A block dropped for a full slot loses only its payload. Its header still
   // passes the count loop and the adjustment unit as a header of count 0, so
-  // that a mark or a request in it is not lost.
+  // that a mark or a request in it is not lost. The header of a disabled
+  // service passes too, flagged, so that its request is answered; the count
+  // loop does not take it (bwa_adjust).
   assign slot_drop   = header_beat & ~malformed & ~disabled & slot_full;
-  assign header_pass = accept | slot_drop;
+  assign header_pass = header_beat & ~malformed;
 
   // --------------------------------------------------------------------------
   // Header registers (W1)
@@ -157,7 +160,8 @@ module bwa_line_rx #(
   always_ff @(posedge clk) begin
     if (header_pass) begin
       header_service <= field_service;
-      header_count   <= slot_drop ? 4'd0 : field_count;
+      header_disabled <= disabled;
+      header_count   <= accept ? field_count : 4'd0;
       header_mark    <= pin_data[12];
       header_request <= pin_data[13];
       header_tag     <= pin_data[23:16];

@@ -108,6 +108,8 @@ module cashmere_bwa #(
 
   // header pipeline start (W1)
   logic                header_valid;
+  logic                header_disabled;
+  logic                count_header_valid;
   logic [7:0]          header_service;
   logic [3:0]          header_count;
   logic                header_mark;
@@ -231,6 +233,7 @@ module cashmere_bwa #(
     .write_row        (write_row),
     .write_data       (write_data),
     .header_valid     (header_valid),
+    .header_disabled  (header_disabled),
     .header_service   (header_service),
     .header_count     (header_count),
     .header_mark      (header_mark),
@@ -323,11 +326,14 @@ module cashmere_bwa #(
     .cfg_rdata             (sweep_cfg_rdata)
   );
 
+  // The header of a disabled service passes the adjustment unit alone
+  assign count_header_valid = header_valid & ~header_disabled;
+
   bwa_count_loop u_count_loop (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .init_done            (count_init_done),
-    .header_valid         (header_valid),
+    .header_valid         (count_header_valid),
     .header_service       (header_service),
     .header_count         (header_count),
     .fill_beats           (fill_beats),
@@ -353,6 +359,7 @@ module cashmere_bwa #(
     .rst_n                 (rst_core_n),
     .init_done             (adjust_init_done),
     .header_valid          (header_valid),
+    .header_disabled       (header_disabled),
     .header_service        (header_service),
     .header_mark           (header_mark),
     .header_request        (header_request),

@@ -36,13 +36,6 @@ signoff run signoff/cashmere_bwa.toml --only lock,design,bench,mutants,coverage 
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
-# The release 1.1 ECO's function checks run on its patched copy of the
-# sources.
-echo "=== eco1: make eco1-src, signoff run of the ECO's configuration, --only lock,design,bench,mutants,coverage (in the background)"
-{ make eco1-src && signoff run signoff/cashmere_bwa_eco1.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_eco1_function; } > build/ci/eco1.log 2>&1 &
-eco1_pid=$!
-
 echo "=== odd: make bench-odd (in the background)"
 make bench-odd > build/ci/odd.log 2>&1 &
 odd_pid=$!
@@ -65,9 +58,7 @@ wait "$function_pid"
 report function $?
 wait "$odd_pid"
 report odd $?
-wait "$eco1_pid"
-report eco1 $?
 
-grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1.log build/ci/early.log 2>/dev/null
+grep -h "^SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -127,6 +127,15 @@ top      = "bwa_line_rx_tb"
 files    = ["tb/bwa_line_rx_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Only FRAMING and URGENT reach 0xFFFF from the ports in a short run (bench
+# tests saturate and clear_saturated). The other counters take one event per
+# 12-beat block at most, and DROP_FULL none, so the unit testbench of the
+# register block drives all eight through 0xFFFF and clears them there.
+[[extra_bench]]
+top      = "bwa_core_regs_tb"
+files    = ["tb/bwa_core_regs_tb.sv"]
+plusargs = ["+seed=1"]
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

@@ -38,6 +38,7 @@ module bwa_line_rx_tb;
   logic [7:0]          write_row;
   logic [255:0]        write_data;
   logic                header_valid;
+  logic                header_disabled;
   logic [7:0]          header_service;
   logic [3:0]          header_count;
   logic                header_mark;
@@ -83,6 +84,7 @@ module bwa_line_rx_tb;
     .write_row        (write_row),
     .write_data       (write_data),
     .header_valid     (header_valid),
+    .header_disabled  (header_disabled),
     .header_service   (header_service),
     .header_count     (header_count),
     .header_mark      (header_mark),
@@ -151,6 +153,7 @@ module bwa_line_rx_tb;
 
   // W1 registers
   bit           e_header;
+  bit           e_disabled;
   int           e_service;
   int           e_count;
   bit           e_mark;
@@ -176,6 +179,8 @@ module bwa_line_rx_tb;
   int seen_zero         = 0;
   int seen_bad          = 0;
   int seen_off          = 0;
+  int seen_off_mark     = 0;
+  int seen_off_request  = 0;
   int seen_framing      = 0;
   int seen_complete     = 0;
   int seen_rule_order   = 0;
@@ -219,21 +224,29 @@ module bwa_line_rx_tb;
       seen_bad++;
       return;
     end
+
+    // header pass
+    e_header   = 1'b1;
+    e_disabled = disabled;
+    e_service  = service;
+    e_count    = 0;
+    e_mark     = data[12];
+    e_request  = data[13];
+    e_tag      = data[23:16];
+    e_rate     = data[47:24];
     if (disabled) begin
+      // block dropped, header passed on flagged and as count 0
       e_drop_off = 1'b1;
       seen_off++;
+      if (data[12])
+        seen_off_mark++;
+      if (data[13])
+        seen_off_request++;
       return;
     end
-    e_header  = 1'b1;
-    e_service = service;
-    e_mark    = data[12];
-    e_request = data[13];
-    e_tag     = data[23:16];
-    e_rate    = data[47:24];
     if (count > 0 && busy_of[service]) begin
       // payload dropped, header passed on as count 0
       e_drop_full = 1'b1;
-      e_count     = 0;
       if (data[12])
         seen_full_mark++;
       if (data[13])
@@ -314,11 +327,14 @@ module bwa_line_rx_tb;
                      e_frames, e_drop_bad, e_drop_off, e_drop_full, e_framing));
     if (header_valid !== e_header)
       fail($sformatf("header_valid %b, expected %b", header_valid, e_header));
-    else if (e_header && {header_service, header_count, header_mark, header_request, header_tag, header_rate} !==
-             {8'(e_service), 4'(e_count), e_mark, e_request, 8'(e_tag), 24'(e_rate)})
-      fail($sformatf("header service %0d count %0d mark %b request %b tag %02h rate %06h, expected %0d %0d %b %b %02h %06h",
-                     header_service, header_count, header_mark, header_request, header_tag, header_rate,
-                     e_service, e_count, e_mark, e_request, e_tag, e_rate));
+    else if (e_header && {header_service, header_count, header_disabled, header_mark, header_request, header_tag,
+                          header_rate} !==
+             {8'(e_service), 4'(e_count), e_disabled, e_mark, e_request, 8'(e_tag), 24'(e_rate)})
+      fail({$sformatf("header service %0d count %0d disabled %b mark %b request %b tag %02h rate %06h",
+                      header_service, header_count, header_disabled, header_mark, header_request, header_tag,
+                      header_rate),
+            $sformatf(", expected %0d %0d %b %b %b %02h %06h",
+                      e_service, e_count, e_disabled, e_mark, e_request, e_tag, e_rate)});
     if (accept_valid !== e_accept)
       fail($sformatf("accept_valid %b, expected %b", accept_valid, e_accept));
     else if (e_accept && accept_service !== 8'(e_service))
@@ -508,6 +524,8 @@ module bwa_line_rx_tb;
     expect_seen("accepted header of count 0", seen_zero);
     expect_seen("malformed drop", seen_bad);
     expect_seen("disabled drop", seen_off);
+    expect_seen("disabled header with a mark", seen_off_mark);
+    expect_seen("disabled header with a request", seen_off_request);
     expect_seen("earlier rule deciding over a later one", seen_rule_order);
     expect_seen("framing error", seen_framing);
     expect_seen("frame completion", seen_complete);
