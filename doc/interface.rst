@@ -218,13 +218,15 @@ service is refused. Disabling a service drops its later blocks, and the frames
 already buffered are still read out at its active rate.
 
 A service is reconfigured by writing ENABLE 0, its rate fields, then ENABLE 1.
-The write of 0 cancels a resize that is accepted and not yet marked. While the
-service is disabled, its headers still reach the adjustment unit. A request in
-them is answered rejected, and a mark in them is counted as a stray mark and
-changes no rate. Every request in a block that is not malformed is therefore
-answered exactly once, and the far end can resize the service again once it is
-enabled. A malformed block (rule 1 of the specification, section 4.1) is
-dropped whole, so a request in it is not answered.
+The write of 0 cancels a resize that is accepted and not yet marked, and the
+far end must then drop that accepted answer, because a mark carries no tag and
+would otherwise apply a later accepted rate. While the service is disabled, its
+headers still reach the adjustment unit. A request in them is answered
+rejected, and a mark in them is counted as a stray mark and changes no rate.
+Every request in a block that is not malformed is therefore answered exactly
+once, and the far end can resize the service again once it is enabled. A
+malformed block (rule 1 of the specification, section 4.1) is dropped whole, so
+a request in it is not answered.
 All other service fields are read only, and a write to them is
 refused. After a core reset every service is disabled and all fields read
 zero.

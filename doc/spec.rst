@@ -908,15 +908,68 @@ The liveness check of the late write-back run would take about five minutes,
 so it was removed from that run. The fifteen mutation runs take about two and
 a half minutes together, compilation included.
 
+In two further runs the host writes ENABLE at any edge, one ring access at a
+time (constant ``HOST``). The header of a disabled service passes the
+adjustment unit with the enable taken at W0, and the write of 0 to ENABLE
+clears the pending flag. The message model takes that clear as one step after
+the enable changes. The pipeline model reads and writes the word on the memory
+port under the rules of the register port, on any free edge from the one after
+the ENABLE write, so the clear meets every header read and write-back. With
+``LOSSY`` set, the far end of a service that the host reconfigures can lose a
+mark in a block dropped by rule 1. A far end whose accepted request was
+cancelled by a disable is out of step, and its rate is no longer compared.
+Four checks hold in these runs besides the others: the pending flag is clear
+once a disable has been handled, the request of a disabled service is
+answered rejected, the nominal rate changes only at a mark while the service
+is enabled, and every far end can again come to hold an accepted answer
+(liveness). The sizes and times below are on four verifier threads, beside a
+place-and-route run, where the whole set of runs took about 14 minutes.
+
+.. table:: Runs with the host
+
+   ================  =============================================  =========  =====
+   Run               Size                                           States     Time
+   ================  =============================================  =========  =====
+   messages_enable   service 0 disabled and enabled, lossy marks,   3,666,752  60 s
+                     2 tags, 3 rates, 1 outstanding request,
+                     1 header in the line
+   pipeline_enable   both services disabled and enabled, 2 tags,    863,456    110 s
+                     3 rates, 1 outstanding answer, write-back at
+                     H+3
+   ================  =============================================  =========  =====
+
+Each new check was seen to fail on a mutation of its own, listed below.
+
+.. table:: Checks tripped by the mutations of the host runs
+
+   ========  ====================================  ==============================
+   Model     Mutation                              Check that fails
+   ========  ====================================  ==============================
+   message   8, no clear at ENABLE 0               pending cleared by a disable
+   message   9, disabled request not answered      every request answered
+   message   10, disabled mark applies the         nominal changes only at a mark
+             pending rate                          while enabled
+   message   11, no range override when disabled   request of a disabled service
+                                                   rejected
+   message   lossy far end, host never writes      resize possible (liveness)
+             ENABLE (run messages_lossy)
+   pipeline  8, no clear at ENABLE 0               pending cleared by a disable
+   pipeline  9, register read on the edge before   pending cleared by a disable
+             a header write-back, which then
+             takes the port
+   ========  ====================================  ==============================
+
 11.4 Not covered
 ----------------
 
 The models leave out the items below.
 
-* Ring accesses to the adjustment memory and to the sweep words, the
-  initialization sweep and resets.
-* Enabling or disabling a service during a resize, and headers dropped by
-  rules 1 and 2.
+* Ring accesses to the adjustment memory and to the sweep words other than
+  the clear at ENABLE 0, the initialization sweep and resets.
+* A request lost in a block dropped by rule 1. It is never answered, and the
+  far end has to give it up by a time-out of its own.
+* The host in the runs without ``HOST``, and more than one reconfigured
+  service in the message model.
 * The count loop step, the clamp to the allowed range and the credits. Rates
   are symbols, and the model checks only which rate is taken into use.
 * More than two services, overlapping headers, and the real timing of the sweep.
@@ -927,8 +980,10 @@ The models leave out the items below.
 11.5 Findings and decisions
 ---------------------------
 
-Six counterexamples were found. Two concern the protocol as specified and four
-the pipeline choices on which the specification is silent.
+Six counterexamples were found by the models. Two concern the protocol as
+specified and four the pipeline choices on which the specification is silent.
+The lock of a disabled service below was found in simulation at the ports and
+is now covered by the host runs.
 
 **Request in a dropped header.** A request whose header is dropped for a full
 slot (rule 3) is never answered. The far end waits for the answer and, by its
@@ -956,6 +1011,12 @@ no count loop write). A ring write of 0 to ENABLE clears the pending flag, so
 reconfiguring a service also clears a flag that a mark dropped by rule 1 left
 set. Rule 1 still drops the whole header, because a malformed header cannot be
 trusted.
+
+**Stale mark after a disable.** A far end that still holds an accepted answer
+when its service is disabled and enabled again can send a new request, which
+is then accepted. Marks carry no tag, so its next mark applies the new pending
+rate, whichever request the far end meant. Decision: none in the block. A far
+end must drop its accepted answers when its service is reconfigured.
 
 **Search read and new answer meet at the staging register.** The search reads a
 waiting answer from the memory one edge before the data reaches the staging

@@ -11,7 +11,13 @@ const
   LINE_DEPTH:  2;
   OUTSTANDING: 1;
 
-  -- 0 is the protocol as decided, 1 to 7 each break one of its rules
+  -- Services below HOST can be disabled and enabled by the host. A far end
+  -- can lose a mark in a block dropped by rule 1 with LOSSY at 1 for those
+  -- services and with LOSSY at 2 for every service.
+  HOST:        0;
+  LOSSY:       0;
+
+  -- 0 is the protocol as decided, 1 to 11 each break one of its rules
   MUTATION:    0;
 
 type
@@ -39,8 +45,9 @@ type
   end;
 
   request_t: record
-    tag:  tag_t;
-    rate: rate_t;
+    tag:      tag_t;
+    rate:     rate_t;
+    disabled: boolean;
   end;
 
   far_end_t: record
@@ -51,6 +58,7 @@ type
     count:        queue_n_t;
     queue:        array [0..OUTSTANDING-1] of request_t;
     broke_rule:   boolean;
+    out_of_step:  boolean;
   end;
 
   word_t: record
@@ -74,6 +82,9 @@ var
   search_next:  service_t;
   far_end:      array [service_t] of far_end_t;
   overrun_seen: boolean;
+  enabled:      array [service_t] of boolean;
+  clear_valid:  boolean;
+  clear_service: service_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -122,6 +133,22 @@ begin
   undefine far_end[s].queue[far_end[s].count];
 end;
 
+-- The source mapper can be set to the block's rate again only while the far
+-- end has nothing of the service in flight.
+function quiet(s: service_t): boolean;
+begin
+  return far_end[s].count = 0 & !far_end[s].accept_valid
+         & forall i: 0..LINE_DEPTH-1 do i < line_count -> line[i].service != s end;
+end;
+
+-- The rates of a far end out of step are not compared and are left undefined.
+procedure set_out_of_step(s: service_t);
+begin
+  far_end[s].out_of_step := true;
+  undefine far_end[s].rate;
+  undefine far_end[s].accept_rate;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Far end: headers and answers
 -- ----------------------------------------------------------------------------
@@ -139,15 +166,20 @@ ruleset s: service_t; mark: boolean; request: boolean; rate: rate_t do
   var
     h: header_t;
   begin
+    undefine h;
     h.service := s;
     h.mark := mark;
     h.request := request;
     if mark then
-      far_end[s].rate := far_end[s].accept_rate;
+      if !far_end[s].out_of_step then
+        far_end[s].rate := far_end[s].accept_rate;
+      endif;
       far_end[s].accept_valid := false;
       undefine far_end[s].accept_rate;
     endif;
-    h.mapper := far_end[s].rate;
+    if !far_end[s].out_of_step then
+      h.mapper := far_end[s].rate;
+    endif;
     if request then
       if far_end[s].count > 0 then
         far_end[s].broke_rule := true;
@@ -156,11 +188,25 @@ ruleset s: service_t; mark: boolean; request: boolean; rate: rate_t do
       h.rate := rate;
       far_end[s].queue[far_end[s].count].tag := far_end[s].next_tag;
       far_end[s].queue[far_end[s].count].rate := rate;
+      far_end[s].queue[far_end[s].count].disabled := false;
       far_end[s].count := far_end[s].count + 1;
       far_end[s].next_tag := next_tag(far_end[s].next_tag);
     endif;
     line[line_count] := h;
     line_count := line_count + 1;
+  end;
+end;
+
+-- A mark in a block dropped by rule 1 never reaches the adjustment unit, so
+-- the pending flag stays set and the rates part until the service is
+-- configured again.
+ruleset s: service_t do
+  rule "far end loses a mark"
+    (LOSSY = 2 | (LOSSY = 1 & s < HOST)) & far_end[s].accept_valid
+  ==>
+  begin
+    far_end[s].accept_valid := false;
+    set_out_of_step(s);
   end;
 end;
 
@@ -192,37 +238,51 @@ ruleset drop: boolean do
   var
     h: header_t;
     status: status_t;
+    disabled: boolean;
+    live: boolean;
+    nominal: rate_t;
   begin
     h := line[0];
     pop_line();
     if !drop then
       alias w: word[h.service] do
+        disabled := !enabled[h.service];
+        live := w.pending & (!disabled | MUTATION = 10);
+        nominal := w.nominal;
 
         -- mark
-        if h.mark then
-          if w.pending then
-            w.nominal := w.pending_rate;
-            w.pending := false;
-            undefine w.pending_rate;
-          endif;
+        if h.mark & live then
+          w.nominal := w.pending_rate;
+          w.pending := false;
+          undefine w.pending_rate;
         endif;
-        assert w.nominal = h.mapper "rate at the marked frame";
+        assert (w.nominal != nominal) -> !disabled "nominal changes only at a mark while enabled";
+        if !disabled & !far_end[h.service].out_of_step then
+          assert w.nominal = h.mapper "rate at the marked frame";
+        endif;
 
         -- request
         if h.request then
           if w.waiting & MUTATION != 5 then
             overrun_seen := true;
             forget_request(h.service, h.tag);
-          else
-            if w.pending & MUTATION != 3 then
+          elsif !disabled | MUTATION != 9 then
+            if w.pending & !disabled & MUTATION != 3 then
               status := BUSY;
-            elsif !in_range(h.rate) & MUTATION != 6 then
+            elsif (disabled & MUTATION != 11) | (!in_range(h.rate) & MUTATION != 6) then
               status := REJECTED;
             else
               status := ACCEPTED;
               w.pending := true;
               w.pending_rate := h.rate;
             endif;
+            for i: 0..OUTSTANDING-1 do
+              if i < far_end[h.service].count then
+                if far_end[h.service].queue[i].tag = h.tag then
+                  far_end[h.service].queue[i].disabled := disabled;
+                endif;
+              endif;
+            end;
             if staging_valid then
               w.waiting := true;
               w.answer_tag := h.tag;
@@ -234,6 +294,12 @@ ruleset drop: boolean do
               staging.status := status;
             endif;
           endif;
+        endif;
+
+        -- a disabled service writes its pending flag back as clear
+        if disabled then
+          w.pending := false;
+          undefine w.pending_rate;
         endif;
 
       end;
@@ -280,10 +346,14 @@ begin
       "answers in request order, each once";
     assert (out.status = ACCEPTED) -> in_range(far_end[s].queue[0].rate)
       "accepted rate inside the allowed range";
+    assert far_end[s].queue[0].disabled -> out.status = REJECTED
+      "request of a disabled service rejected";
     if out.status = ACCEPTED then
-      assert !far_end[s].accept_valid "one accepted answer per mark";
+      assert !far_end[s].accept_valid | far_end[s].out_of_step "one accepted answer per mark";
       far_end[s].accept_valid := true;
-      far_end[s].accept_rate := far_end[s].queue[0].rate;
+      if !far_end[s].out_of_step then
+        far_end[s].accept_rate := far_end[s].queue[0].rate;
+      endif;
     endif;
     for i: 0..OUTSTANDING-1 do
       if i + 1 < far_end[s].count then
@@ -297,6 +367,50 @@ begin
   out := staging;
   staging_valid := false;
   undefine staging;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Host: ENABLE writes
+-- ----------------------------------------------------------------------------
+
+-- The ring carries one access at a time, so the next ENABLE write waits for
+-- the clear of the last one. A far end whose accepted request is cancelled
+-- here may still mark it, and its rate is then no longer compared.
+ruleset s: service_t do
+  rule "host writes ENABLE 0"
+    s < HOST & !clear_valid
+  ==>
+  begin
+    enabled[s] := false;
+    clear_valid := true;
+    clear_service := s;
+    if word[s].pending then
+      set_out_of_step(s);
+    endif;
+  end;
+
+  rule "host writes ENABLE 1"
+    !clear_valid & !enabled[s]
+  ==>
+  begin
+    enabled[s] := true;
+    if far_end[s].out_of_step & quiet(s) then
+      far_end[s].rate := word[s].nominal;
+      far_end[s].out_of_step := false;
+    endif;
+  end;
+end;
+
+rule "adjustment unit clears the pending flag"
+  clear_valid
+==>
+begin
+  if MUTATION != 8 then
+    word[clear_service].pending := false;
+    undefine word[clear_service].pending_rate;
+  endif;
+  clear_valid := false;
+  undefine clear_service;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -318,7 +432,11 @@ begin
     far_end[s].next_tag := 0;
     far_end[s].count := 0;
     far_end[s].broke_rule := false;
+    far_end[s].out_of_step := false;
+    enabled[s] := true;
   end;
+  clear_valid := false;
+  undefine clear_service;
   staging_valid := false;
   undefine staging;
   out_valid := false;
@@ -336,5 +454,14 @@ invariant "every request answered"
 invariant "overrun only from a far end that breaks its rule"
   overrun_seen -> exists s: service_t do far_end[s].broke_rule end;
 
+invariant "pending cleared by a disable"
+  forall s: service_t do
+    !enabled[s] & !(clear_valid & clear_service = s) -> !word[s].pending
+  end;
+
 liveness "answers drain"
   forall s: service_t do far_end[s].count = 0 end;
+
+liveness "resize possible"
+  (HOST = 0 & LOSSY = 0)
+  | forall s: service_t do far_end[s].accept_valid & !far_end[s].out_of_step end;

@@ -17,7 +17,10 @@ const
   LAST_EDGE:     10;
   RATE_WAIT:     2;
 
-  -- 0 is the design as decided, 1 to 7 each break one of its rules
+  -- services below HOST can be disabled and enabled by the host
+  HOST:          0;
+
+  -- 0 is the design as decided, 1 to 9 each break one of its rules
   MUTATION:      0;
 
   -- status codes of the answer word
@@ -33,8 +36,10 @@ type
   edge_t:    0..LAST_EDGE;
   wait_t:    0..RATE_WAIT;
   queue_n_t: 0..OUTSTANDING;
-  owner_t:   enum { NONE, HEADER, SEARCH };
+  owner_t:   enum { NONE, HEADER, SEARCH, REGISTER };
+  access_t:  enum { NO_ACCESS, ACCESS_WAITING, ACCESS_READ };
   header_code_t: 0..SERVICES*8;
+  host_t:    0..2*HOST+(HOST+1)/2;
 
   word_t: record
     tag:     tag_t;
@@ -59,6 +64,7 @@ type
     next_tag: tag_t;
     count:    queue_n_t;
     queue:    array [0..OUTSTANDING-1] of expected_t;
+    cancel_due: boolean;
   end;
 
 var
@@ -69,9 +75,15 @@ var
   read_owner:    owner_t;
   read_word:     word_t;
 
+  -- service enables and the ENABLE 0 access
+  enabled:       array [service_t] of boolean;
+  access:        access_t;
+  access_service: service_t;
+
   -- header pipeline
   edge:          edge_t;
   service:       service_t;
+  disabled:      boolean;
   mark:          boolean;
   request:       boolean;
   tag:           tag_t;
@@ -126,20 +138,21 @@ begin
 end;
 
 -- Reference behaviour of one header, taken atomically at its decision edge.
-procedure reference_header(s: service_t; m: boolean; q: boolean; t: tag_t; r: rate_t; overrun: boolean);
+procedure reference_header(s: service_t; m: boolean; q: boolean; t: tag_t; r: rate_t;
+                           overrun: boolean; off: boolean);
 var
   status: status_t;
 begin
   alias g: reference[s] do
-    if m & g.pending then
+    if m & g.pending & !off then
       expected_rate := g.rate;
       g.pending := false;
       undefine g.rate;
     endif;
     if q & !overrun then
-      if g.pending then
+      if g.pending & !off then
         status := BUSY;
-      elsif !in_range(r) then
+      elsif !in_range(r) | off then
         status := REJECTED;
       else
         status := ACCEPTED;
@@ -150,16 +163,41 @@ begin
       g.queue[g.count].status := status;
       g.count := g.count + 1;
     endif;
+    if g.cancel_due then
+      g.pending := false;
+      undefine g.rate;
+      g.cancel_due := false;
+    endif;
   end;
+end;
+
+-- A disable cancels a pending resize for every header after it. A header
+-- of the service still before its decision was checked against the enable
+-- earlier, so the cancel waits for that decision.
+procedure reference_disable(s: service_t);
+begin
+  if !idle() & service = s & edge <= DECIDE_EDGE then
+    reference[s].cancel_due := true;
+  else
+    reference[s].pending := false;
+    undefine reference[s].rate;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
 -- One core_clk edge
 -- ----------------------------------------------------------------------------
 
-ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; write_grant: boolean do
+-- host is 1 + n for an ENABLE 0 write to service n, 1 + HOST + n for an
+-- ENABLE 1 write, and 1 + 2 * HOST when the ENABLE 0 access may take the
+-- adjustment memory port.
+ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; write_grant: boolean;
+        host: host_t do
   rule "core_clk edge"
     (header_code > 0 -> idle())
+    & (host > 0 & host <= 2 * HOST -> access = NO_ACCESS)
+    & (host > HOST & host <= 2 * HOST -> !enabled[host - HOST - 1])
+    & (host > 2 * HOST -> access = ACCESS_WAITING)
     & (header_code > 0 & ((header_code - 1) % 4) > 0
        -> reference[(header_code - 1) / 8].count < OUTSTANDING)
     & (ready_in -> out_valid | ready)
@@ -183,6 +221,8 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
     header_starts:   boolean;
     write_before:    boolean;
     next_reserved:   boolean;
+    header_read:     boolean;
+    port_open:       boolean;
   begin
     write_before := write_request;
     next_reserved := reserved;
@@ -191,8 +231,13 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
     take_staging := false;
     next_read_owner := NONE;
     undefine next_read_word;
+    header_read := false;
+    port_open := true;
     if !idle() then
       s := service;
+      header_read := edge = READ_EDGE;
+      port_open := edge != READ_EDGE & edge != WRITE_BACK
+                   & (edge + 1 != WRITE_BACK | MUTATION = 9);
     endif;
 
     -- rovh transfer
@@ -245,9 +290,12 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
       -- decision, mark before request
       if edge = DECIDE_EDGE then
         new_word := read_word;
+        if disabled then
+          new_word.pending := false;
+        endif;
         use_pending := false;
         answer_valid := false;
-        if mark & read_word.pending then
+        if mark & new_word.pending then
           use_pending := true;
           new_word.pending := false;
         endif;
@@ -257,7 +305,7 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
           new_word.tag := tag;
           if new_word.pending then
             new_word.status := BUSY;
-          elsif !in_range(rate) then
+          elsif !in_range(rate) | disabled then
             new_word.status := REJECTED;
           else
             new_word.status := ACCEPTED;
@@ -265,7 +313,7 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
             write_rate := rate;
           endif;
         endif;
-        reference_header(s, mark, request, tag, rate, overrun);
+        reference_header(s, mark, request, tag, rate, overrun, disabled);
         if MUTATION = 3 & answer_valid & new_word.status = ACCEPTED then
           write_request := true;
           write_wait := 0;
@@ -348,6 +396,31 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
       endif;
     endif;
 
+    -- ENABLE 0 access, read then write-back
+    -- A header read on the write edge cancels the write, and the access reads
+    -- again once the header has written its word back.
+    if access = ACCESS_READ then
+      if header_read then
+        access := ACCESS_WAITING;
+      elsif MUTATION = 9 & port_users > 0 then
+        access := NO_ACCESS;
+        undefine access_service;
+      else
+        port_users := port_users + 1;
+        word[access_service] := read_word;
+        if MUTATION != 8 then
+          word[access_service].pending := false;
+        endif;
+        access := NO_ACCESS;
+        undefine access_service;
+      endif;
+    elsif host > 2 * HOST & port_open then
+      port_users := port_users + 1;
+      next_read_owner := REGISTER;
+      next_read_word := word[access_service];
+      access := ACCESS_READ;
+    endif;
+
     -- round-robin search over the waiting flags
     if exists n: service_t do waiting[n] end
        & MUTATION != 7
@@ -385,6 +458,7 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
         undefine request;
         undefine tag;
         undefine rate;
+        undefine disabled;
         undefine new_word;
         undefine use_pending;
         undefine answer_valid;
@@ -403,16 +477,27 @@ ruleset header_code: header_code_t; ready_in: boolean; read_grant: boolean; writ
       service := (header_code - 1) / 8;
       mark := ((header_code - 1) / 4) % 2 = 1;
       request := (header_code - 1) % 4 > 0;
+      disabled := !enabled[service];
       answer_held := false;
       if request then
         tag := reference[service].next_tag;
         rate := (header_code - 1) % 4 - 1;
         reference[service].next_tag := next_tag(tag);
       endif;
-      if mark then
+      if mark & !disabled then
         read_request := true;
         read_wait := 0;
       endif;
+    endif;
+
+    -- ENABLE writes, after the header check of this edge
+    if host > 0 & host <= HOST then
+      enabled[host - 1] := false;
+      access := ACCESS_WAITING;
+      access_service := host - 1;
+      reference_disable(host - 1);
+    elsif host > HOST & host <= 2 * HOST then
+      enabled[host - HOST - 1] := true;
     endif;
 
     -- registers
@@ -444,7 +529,11 @@ begin
     reference[n].pending := false;
     reference[n].next_tag := 0;
     reference[n].count := 0;
+    reference[n].cancel_due := false;
+    enabled[n] := true;
   end;
+  access := NO_ACCESS;
+  undefine access_service;
   read_owner := NONE;
   undefine read_word;
   edge := 0;
@@ -453,6 +542,7 @@ begin
   undefine request;
   undefine tag;
   undefine rate;
+  undefine disabled;
   undefine new_word;
   undefine use_pending;
   undefine answer_valid;
@@ -478,6 +568,11 @@ invariant "every answer sent"
   (idle() & read_owner = NONE & !staging_valid & !out_valid
    & forall n: service_t do !waiting[n] end)
   -> forall n: service_t do reference[n].count = 0 end;
+
+invariant "pending cleared by a disable"
+  forall n: service_t do
+    !enabled[n] & !(access != NO_ACCESS & access_service = n) -> !word[n].pending
+  end;
 
 liveness "answers drain"
   forall n: service_t do reference[n].count = 0 end;
