@@ -39,12 +39,12 @@
       "+test=bank_collide",
       "+test=burst",
       "+test=dominant",
-      "+test=resize_up",
-      "+test=count_zero",
+      "+test=resize_up,resize_disabled",
+      "+test=count_zero,residue_bound",
       "+test=ring_core_reset",
-      "+test=malformed",
+      "+test=malformed,saturate",
       "+test=rovh",
-      "+test=gap",
+      "+test=gap,clear_saturated",
       "+test=resets",
       "+test=protocol"
     ]

@@ -123,6 +123,17 @@ package bwa_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Event counters
+  // ==========================================================================
+
+  localparam int COUNTER_FULL = 'hFFFF;
+
+  // a core counter holds at 0xFFFF until it is cleared
+  function automatic int saturated(int count);
+    return (count > COUNTER_FULL) ? COUNTER_FULL : count;
+  endfunction
+
+  // ==========================================================================
   // Records
   // ==========================================================================
 
@@ -328,8 +339,10 @@ package bwa_model_pkg;
         drop_bad++;
         return;
       end
+      // a disabled header passes the adjustment unit alone
       if (!enabled[service]) begin
         drop_off++;
+        resize(service, fields, 1'b1);
         return;
       end
 
@@ -370,8 +383,12 @@ package bwa_model_pkg;
     // Resize protocol: mark first, then request
     // ------------------------------------------------------------------------
 
-    function void resize(int service, header_t fields);
+    // A disabled service holds no resize. Its mark is counted as stray and
+    // its request is rejected, unless the request is an overrun.
+    function void resize(int service, header_t fields, bit disabled = 1'b0);
       logic [1:0] status;
+      if (disabled)
+        pending[service] = 0;
       if (fields.mark) begin
         if (pending[service]) begin
           nominal[service] = pending_rate[service];
@@ -400,7 +417,7 @@ package bwa_model_pkg;
 
       if (pending[service])
         status = ANSWER_BUSY;
-      else if (fields.rate < allowed_min[service] || fields.rate > allowed_max[service])
+      else if (disabled || fields.rate < allowed_min[service] || fields.rate > allowed_max[service])
         status = ANSWER_REJECTED;
       else
         status = ANSWER_ACCEPTED;
@@ -656,7 +673,11 @@ package bwa_model_pkg;
         default: begin
           if (service_field(address, service, field))
             case (field)
-              FIELD_ENABLE:  enabled[service]     = data[0];
+              FIELD_ENABLE: begin
+                enabled[service] = data[0];
+                if (!data[0])
+                  pending[service] = 0;
+              end
               FIELD_NOMINAL: nominal[service]     = data[23:0];
               FIELD_MIN:     allowed_min[service] = data[23:0];
               FIELD_MAX:     allowed_max[service] = data[23:0];
@@ -683,16 +704,17 @@ package bwa_model_pkg;
           return "";
         end
         REG_SERVICES:   expected = services;
-        REG_FRAMES:     expected = (frames_offered - frames_dropped) & 'hFFFF;
-        REG_DROP_BAD:   expected = drop_bad & 'hFFFF;
-        REG_DROP_OFF:   expected = drop_off & 'hFFFF;
-        REG_DROP_FULL:  expected = drop_full & 'hFFFF;
-        REG_FRAMING:    expected = framing & 'hFFFF;
-        REG_STRAY_MARK: expected = stray_mark & 'hFFFF;
-        REG_OVERRUN:    expected = overrun & 'hFFFF;
+        REG_FRAMES:     expected = saturated(frames_offered - frames_dropped);
+        REG_DROP_BAD:   expected = saturated(drop_bad);
+        REG_DROP_OFF:   expected = saturated(drop_off);
+        REG_DROP_FULL:  expected = saturated(drop_full);
+        REG_FRAMING:    expected = saturated(framing);
+        REG_STRAY_MARK: expected = saturated(stray_mark);
+        REG_OVERRUN:    expected = saturated(overrun);
         REG_URGENT: begin
-          if (value[31:16] != '0 || value > client_beats || value < urgent_pairs / 2)
-            return $sformatf("URGENT %0d outside %0d to %0d", value, urgent_pairs / 2, client_beats);
+          if (value[31:16] != '0 || value > saturated(client_beats) || value < saturated(urgent_pairs / 2))
+            return $sformatf("URGENT %0d outside %0d to %0d", value, saturated(urgent_pairs / 2),
+                             saturated(client_beats));
           return "";
         end
         default: begin

@@ -136,6 +136,21 @@ top      = "bwa_core_regs_tb"
 files    = ["tb/bwa_core_regs_tb.sv"]
 plusargs = ["+seed=1"]
 
+# ---------------------------------------------------------------- faults
+
+# Each restores one release 1.0 behaviour that release 1.1 mends
+[[fault]]
+patch = "tests/faults/counter_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/residue_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/resize_lock.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

@@ -2145,10 +2145,492 @@ module cashmere_bwa_tb;
   endtask
 
   // ==========================================================================
+  // Runs: saturate and clear_saturated
+  // ==========================================================================
+
+  // fresh core, every counter cleared by the reset
+  task automatic restart_core();
+    core_reset_assert(0.3);
+    cycles(8);
+    core_reset_release(0.6);
+    wait_core_ready();
+    repeat (4) @(posedge ring_clk);
+    reg_write(REG_STATUS, 32'h2);
+  endtask
+
+  task automatic queue_stray(input int count);
+    for (int beat = 0; beat < count; beat++)
+      queue_beat(1'b0, noise());
+  endtask
+
+  task automatic expect_full(input logic [15:0] address, input string name);
+    logic [31:0] value;
+    bit          usable;
+    reg_peek(address, value, usable);
+    if (usable && value !== 32'h0000_FFFF)
+      fail($sformatf("%s reads %0d after more than 65,535 events, expected 65535", name, value));
+  endtask
+
+  // FRAMING and URGENT taken through 0xFFFF. Frames of a service at rate 0
+  // are read only as urgent, and a start flag on each payload beat is a
+  // framing error, so each block gives 11 events to both counters.
+  task automatic test_saturate();
+    int          first;
+    int          second;
+    int          blocks;
+    int          beats;
+    int          service;
+    logic [31:0] value;
+
+    first  = 150;
+    second = 151;
+    blocks = 6000;
+    restart_core();
+    program_service(first, 24'h0, 24'h0, 24'h0);
+    program_service(second, 24'h0, 24'h0, 24'h0);
+    beats = service_beats[first] + service_beats[second];
+
+    for (int block = 0; block < blocks; block++) begin
+      queue_block((block % 2) ? second : first, MAX_COUNT);
+      for (int beat = 1; beat < BLOCK_BEATS; beat++)
+        line_fifo[line_fifo.size() - beat].start = 1'b1;
+    end
+    wait_line_empty();
+    cycles(64);
+    beats = service_beats[first] + service_beats[second] - beats;
+    info($sformatf("saturate: %0d framing errors, %0d urgent beats", model.framing, beats));
+    if (model.framing < 'hFFFF || beats < 'hFFFF)
+      fail("bench: FRAMING or URGENT was not driven past 0xFFFF");
+    check_counters();
+    expect_full(REG_FRAMING, "FRAMING");
+    expect_full(REG_URGENT, "URGENT");
+
+    // further events hold the count
+    for (int block = 0; block < 4; block++) begin
+      queue_block((block % 2) ? second : first, MAX_COUNT);
+      line_fifo[line_fifo.size() - 3].start = 1'b1;
+    end
+    wait_line_empty();
+    cycles(64);
+    check_counters();
+    expect_full(REG_FRAMING, "FRAMING");
+    expect_full(REG_URGENT, "URGENT");
+
+    // a clear at 0xFFFF on a quiet line
+    for (int index = 0; index < 8; index++)
+      reg_write(REG_FRAMES + 16'(index), $urandom());
+    check_counters();
+    reg_read(REG_URGENT, value);
+    if (value != 0)
+      fail($sformatf("URGENT reads %0d after its clear at 0xFFFF, expected 0", value));
+
+    // counting again from zero, then the last frames leave on a new rate
+    queue_stray(3);
+    for (int index = 0; index < 2; index++) begin
+      service = index ? second : first;
+      reg_write(service_address(service, FIELD_ENABLE), 32'h0);
+      program_service(service, rate_of(8.0), rate_of(16.0), rate_of(11.0));
+      queue_block(service, 0);
+    end
+    drain();
+    expect_no_loss("saturate");
+    check_counters();
+  endtask
+
+  // A ring access sent a whole number of 147 ring cycles (1250 core cycles)
+  // after another meets the same phase of both clocks, so it reaches the
+  // counters exactly that many core edges later.
+  localparam real PHASE_REPEAT_NS    = 1470.0;
+  localparam int  PHASE_REPEAT_EDGES = 1250;
+
+  realtime phase_sent = 0.0;
+  longint  phase_edge = 0;
+
+  // first phase repeat whose counter edge is at least the given beat edge
+  function automatic int phase_repeats(input longint earliest);
+    return int'((earliest - phase_edge + PHASE_REPEAT_EDGES - 1) / PHASE_REPEAT_EDGES);
+  endfunction
+
+  // stray beats from now on, the last one on the given beat edge
+  task automatic stray_until(input longint last_edge);
+    queue_stray(200);
+    cycles(20);
+    @(posedge core_clk);
+    queue_stray(int'(last_edge - (line_last_edge + 1 + line_fifo.size())));
+  endtask
+
+  // Clearing write of FRAMING on the edge of the last stray beat, which is
+  // kept, so FRAMING reads 1
+  task automatic clear_on_beat(input int repeats, input string where);
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    bit          usable;
+    logic [31:0] value;
+    longint      target;
+
+    target = phase_edge + longint'(repeats) * PHASE_REPEAT_EDGES;
+    #(phase_sent + real'(repeats) * PHASE_REPEAT_NS - $realtime);
+    ring_send(2'd1, 8'd0, REG_FRAMING, 32'h0, tag);
+    ring_receive(tag, 400, found, packet);
+    if (!found || packet[55:48] != STATUS_OK) begin
+      fail($sformatf("clearing write of FRAMING %s was not answered ok", where));
+      return;
+    end
+    model.write_done(REG_FRAMING, 32'h0);
+    wait_line_empty();
+    if (line_last_edge != target) begin
+      fail($sformatf("bench: the last stray beat came on edge %0d, not on the clearing edge %0d",
+                     line_last_edge, target));
+      return;
+    end
+
+    // the model learns of the clear at the response, after the last beat
+    model.framing = 1;
+    reg_peek(REG_FRAMING, value, usable);
+    if (usable && value !== 32'h1)
+      fail($sformatf("FRAMING reads %0d after a clear %s on the edge of a framing error, expected 1",
+                     value, where));
+    check_counters();
+  endtask
+
+  task automatic test_clear_saturated();
+    logic [4:0]  tag;
+    logic [63:0] packet;
+    bit          found;
+    logic [31:0] value;
+    longint      first;
+    longint      beats;
+    int          repeats;
+
+    if (core_period_ns != 1.176) begin
+      fail($sformatf("bench: clear_saturated needs the 1.176 ns core period, not %0.3f ns", core_period_ns));
+      return;
+    end
+    restart_core();
+
+    // A read inside a stream of stray beats from zero returns the beats
+    // counted before its access cycle, which gives the clearing edge of a
+    // write sent on the same phase.
+    beats = line_beats;
+    queue_stray(1200);
+    cycles(100);
+    @(posedge ring_clk);
+    #1.0;
+    phase_sent = $realtime;
+    ring_send(2'd0, 8'd0, REG_FRAMING, 32'h0, tag);
+    ring_receive(tag, 400, found, packet);
+    wait_line_empty();
+    if (!found || packet[55:48] != STATUS_OK) begin
+      fail("read of FRAMING inside the stray beats was not answered ok");
+      return;
+    end
+    value = packet[31:0];
+    first = line_last_edge - 1199;
+    if (line_beats - beats != 1200 || value == 0 || value >= 1200) begin
+      fail($sformatf("bench: FRAMING read %0d inside a stream of 1200 stray beats, so no clearing edge was found", value));
+      return;
+    end
+    phase_edge = first + longint'(value);
+    info($sformatf("a write on this phase clears FRAMING on the beat edge %0d", phase_edge));
+    check_counters();
+
+    // clear on the edge of an event at a low count
+    repeats = phase_repeats(core_edge + 600);
+    stray_until(phase_edge + longint'(repeats) * PHASE_REPEAT_EDGES);
+    clear_on_beat(repeats, "at a low count");
+
+    // saturation, then the clear at 0xFFFF
+    repeats = phase_repeats(core_edge + 'hFFFF + 1600);
+    stray_until(phase_edge + longint'(repeats) * PHASE_REPEAT_EDGES);
+    while (model.framing < 'hFFFF + 200)
+      @(posedge core_clk);
+    expect_full(REG_FRAMING, "FRAMING");
+    if ($realtime > phase_sent + real'(repeats) * PHASE_REPEAT_NS) begin
+      fail("bench: the read at 0xFFFF ran into the clearing write");
+      return;
+    end
+    clear_on_beat(repeats, "at 0xFFFF");
+  endtask
+
+  // ==========================================================================
+  // Run: residue_bound
+  // ==========================================================================
+
+  // one block of count 11, then ACTIVE once its header has left the count loop
+  task automatic block_active(input int service, output logic [31:0] value);
+    queue_block(service, MAX_COUNT);
+    wait_line_empty();
+    cycles(16);
+    reg_read(service_address(service, FIELD_ACTIVE), value);
+  endtask
+
+  task automatic test_residue_bound();
+    int          service;
+    int          wrong;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    service = 60;
+    program_service(service, 24'h00_0000, 24'hFF_FFFF, 24'h80_0000);
+
+    // Every frame leaves before the next header, so each header sees a fill
+    // of 0. The residue falls by 3 per header, v reaches -131 on header 41,
+    // the residue holds at -128 from header 43 and the step stays -1.
+    wrong = 0;
+    for (int header = 1; header <= 64; header++) begin
+      block_active(service, value);
+      if (value !== 32'h007F_5000) begin
+        if (wrong == 0)
+          fail($sformatf("ACTIVE of service %0d reads %08h after header %0d with no fill, expected 007f5000",
+                         service, value, header));
+        wrong++;
+      end
+      for (int cycle = 0; cycle < 4 * service_count && model.frames[service].size() > 0; cycle++)
+        @(posedge core_clk);
+      if (model.frames[service].size() > 0) begin
+        fail($sformatf("bench: frame %0d of service %0d was still held before the next header", header, service));
+        return;
+      end
+    end
+    if (wrong > 1)
+      fail($sformatf("ACTIVE of service %0d was wrong after %0d of 64 headers with no fill", service, wrong));
+
+    // NOMINAL is one step (11 x 4096), so a step of -1 gives an active rate
+    // of 0 and each frame waits for the next header. From the second header
+    // on the fill is exactly 11, the residue climbs from -128 by 8 per
+    // header and the step turns to +1 on header 18.
+    reg_write(service_address(service, FIELD_ENABLE), 32'h0);
+    reg_write(service_address(service, FIELD_NOMINAL), 32'h0000_B000);
+    reg_write(service_address(service, FIELD_ENABLE), 32'h1);
+    for (int header = 1; header <= 18; header++) begin
+      block_active(service, value);
+      expected = (header < 18) ? 32'h0 : 32'h0001_6000;
+      if (value !== expected) begin
+        fail($sformatf("ACTIVE of service %0d reads %08h after header %0d from a residue of -128, expected %08h",
+                       service, value, header, expected));
+        break;
+      end
+    end
+
+    // working rate again, the held frame leaves
+    reg_write(service_address(service, FIELD_ENABLE), 32'h0);
+    program_service(service, 24'h00_0000, 24'hFF_FFFF, 24'h80_0000);
+    queue_block(service, 0);
+    drain();
+    expect_no_loss("residue_bound");
+    check_counters();
+    check_service(service);
+  endtask
+
+  // ==========================================================================
+  // Run: resize_disabled
+  // ==========================================================================
+
+  localparam logic [23:0] RESIZE_LOW     = 24'h10_0000;
+  localparam logic [23:0] RESIZE_HIGH    = 24'h40_0000;
+  localparam logic [23:0] RESIZE_NOMINAL = 24'h20_0000;
+
+  // one block with a request, and its answer on rovh
+  task automatic request_answer(input int service, input int count, input bit mark,
+                                input logic [7:0] tag, input logic [23:0] rate,
+                                input logic [1:0] status, input string where);
+    int seen;
+    seen = answer_log.size();
+    queue_block(service, count, mark, 1'b1, tag, rate);
+    wait_line_empty();
+    for (int cycle = 0; cycle < 200 && answer_log.size() == seen; cycle++)
+      @(posedge core_clk);
+    cycles(8);
+    if (answer_log.size() == seen)
+      fail($sformatf("%s: request %02h of service %0d was not answered", where, tag, service));
+    else if (answer_log.size() != seen + 1 || answer_log[seen] !== {status, tag, 8'(service)})
+      fail($sformatf("%s: request %02h of service %0d answered %02h/%02h/%0d, expected status %0d",
+                     where, tag, service, answer_log[seen][7:0], answer_log[seen][15:8],
+                     answer_log[seen][17:16], status));
+  endtask
+
+  task automatic expect_pending(input int service, input bit flag, input string where);
+    logic [31:0] value;
+    reg_read(service_address(service, FIELD_ANSWER), value);
+    if (value[10] !== flag)
+      fail($sformatf("%s: ANSWER of service %0d reads %08h, pending flag expected %0b",
+                     where, service, value, flag));
+  endtask
+
+  task automatic expect_register(input int service, input int field, input logic [31:0] expected,
+                                 input string name, input string where);
+    logic [31:0] value;
+    reg_read(service_address(service, field), value);
+    if (value !== expected)
+      fail($sformatf("%s: %s of service %0d reads %08h, expected %08h", where, name, service, value, expected));
+  endtask
+
+  task automatic expect_counter(input logic [15:0] address, input logic [31:0] expected,
+                                input string name, input string where);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: %s reads %0d, expected %0d", where, name, value, expected));
+  endtask
+
+  task automatic test_resize_disabled();
+    int          first;
+    int          second;
+    int          third;
+    int          fourth;
+    int          fifth;
+    int          sixth;
+    int          seen;
+    logic [31:0] strays;
+    logic [31:0] overruns;
+    logic [31:0] active;
+    logic [31:0] frames;
+    logic [31:0] value;
+
+    first  = 50;
+    second = 51;
+    third  = 52;
+    fourth = 53;
+    fifth  = 54;
+    sixth  = 55;
+
+    // accepted request, ENABLE 0, then the mark of the far end
+    program_service(first, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    request_answer(first, 0, 1'b0, 8'hA0, 24'h30_0000, ANSWER_ACCEPTED, "request of an enabled service");
+    expect_pending(first, 1'b1, "accepted request");
+    reg_write(service_address(first, FIELD_ENABLE), 32'h0);
+    expect_pending(first, 1'b0, "ENABLE written 0 while pending");
+    reg_read(REG_STRAY_MARK, strays);
+    queue_block(first, MAX_COUNT, 1'b1);
+    wait_line_empty();
+    cycles(20);
+    expect_counter(REG_STRAY_MARK, strays + 1, "STRAY_MARK", "mark of a disabled service");
+    expect_register(first, FIELD_NOMINAL, {8'h0, RESIZE_NOMINAL}, "NOMINAL", "mark of a disabled service");
+
+    // reconfigured, then requests by the normal rules
+    reg_write(service_address(first, FIELD_NOMINAL), 32'h0030_0000);
+    reg_write(service_address(first, FIELD_ENABLE), 32'h1);
+    expect_pending(first, 1'b0, "service enabled again");
+    request_answer(first, 0, 1'b0, 8'hA1, 24'h20_0000, ANSWER_ACCEPTED, "first request after reconfiguration");
+    request_answer(first, 0, 1'b0, 8'hA2, 24'h21_0000, ANSWER_BUSY, "request while pending");
+    for (int index = 0; index < 4; index++)
+      request_answer(first, MAX_COUNT, 1'b1, 8'hA3 + 8'(index), 24'h22_0000 + 24'(index) * 24'h01_0000,
+                     ANSWER_ACCEPTED, "mark and request after reconfiguration");
+    queue_block(first, 0, 1'b1);
+    wait_line_empty();
+    cycles(20);
+    expect_pending(first, 1'b0, "last mark");
+    expect_register(first, FIELD_NOMINAL, 32'h0025_0000, "NOMINAL", "last mark");
+
+    // A disabled header is answered but leaves the count loop alone. The
+    // new NOMINAL would move ACTIVE if the header reached the count loop.
+    program_service(second, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    queue_block(second, MAX_COUNT);
+    wait_line_empty();
+    cycles(20);
+    reg_write(service_address(second, FIELD_ENABLE), 32'h0);
+    reg_write(service_address(second, FIELD_NOMINAL), 32'h0028_0000);
+    reg_read(service_address(second, FIELD_ACTIVE), active);
+    reg_read(service_address(second, FIELD_FRAMES), frames);
+    reg_read(REG_STRAY_MARK, strays);
+    request_answer(second, MAX_COUNT, 1'b0, 8'hB0, 24'h30_0000, ANSWER_REJECTED, "request of a disabled service");
+    request_answer(second, 0, 1'b1, 8'hB1, 24'h20_0000, ANSWER_REJECTED, "mark and request of a disabled service");
+    cycles(20);
+    expect_register(second, FIELD_ACTIVE, active, "ACTIVE", "headers of a disabled service");
+    expect_register(second, FIELD_FRAMES, frames, "SERVICE_FRM", "headers of a disabled service");
+    expect_register(second, FIELD_NOMINAL, 32'h0028_0000, "NOMINAL", "headers of a disabled service");
+    expect_counter(REG_STRAY_MARK, strays + 1, "STRAY_MARK", "mark and request of a disabled service");
+
+    // enabled again, traffic, then a request
+    reg_write(service_address(second, FIELD_ENABLE), 32'h1);
+    for (int block = 0; block < 40; block++)
+      queue_block(second, $urandom_range(MAX_COUNT, 0));
+    wait_line_empty();
+    cycles(2000);
+    request_answer(second, 0, 1'b0, 8'hB2, 24'h30_0000, ANSWER_ACCEPTED, "request after the service is enabled again");
+    queue_block(second, 0, 1'b1);
+    wait_line_empty();
+    cycles(20);
+    expect_register(second, FIELD_NOMINAL, 32'h0030_0000, "NOMINAL", "mark after the service is enabled again");
+
+    // Two answers fill the output and staging registers and the third
+    // waits as a flag. A request of the disabled service behind it is an
+    // overrun and gets no answer.
+    program_service(third, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    program_service(fourth, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    program_service(fifth, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    reg_read(REG_OVERRUN, overruns);
+    ready_mode = READY_LOW;
+    cycles(8);
+    seen = answer_log.size();
+    queue_block(fourth, 0, 1'b0, 1'b1, 8'hC0, 24'h30_0000);
+    queue_block(fifth, 0, 1'b0, 1'b1, 8'hC1, 24'h30_0000);
+    queue_block(third, 0, 1'b0, 1'b1, 8'hC2, 24'h30_0000);
+    wait_line_empty();
+    cycles(40);
+    reg_write(service_address(third, FIELD_ENABLE), 32'h0);
+    queue_block(third, 0, 1'b1, 1'b1, 8'hC3, 24'h20_0000);
+    wait_line_empty();
+    cycles(40);
+    reg_read(service_address(third, FIELD_ANSWER), value);
+    if (value[11:0] !== {1'b1, 1'b0, ANSWER_ACCEPTED, 8'hC2})
+      fail($sformatf("overrun of a disabled service: ANSWER of service %0d reads %08h, expected 000009c2",
+                     third, value));
+    expect_counter(REG_OVERRUN, overruns + 1, "OVERRUN", "request of a disabled service with its answer waiting");
+    ready_mode = READY_HIGH;
+    wait_answers(400);
+    if (answer_log.size() != seen + 3)
+      fail($sformatf("overrun of a disabled service: %0d answers, expected 3", answer_log.size() - seen));
+    else if (answer_log[seen + 2] !== {ANSWER_ACCEPTED, 8'hC2, 8'(third)})
+      fail($sformatf("overrun of a disabled service: last answer %02h/%02h/%0d, expected %02h/c2/1",
+                     answer_log[seen + 2][7:0], answer_log[seen + 2][15:8], answer_log[seen + 2][17:16], third));
+    request_answer(third, 0, 1'b0, 8'hC4, 24'h30_0000, ANSWER_REJECTED, "request of a disabled service after the overrun");
+
+    // A mark lost in a malformed block leaves the flag set, and only
+    // ENABLE 0 clears it
+    program_service(sixth, RESIZE_LOW, RESIZE_HIGH, RESIZE_NOMINAL);
+    request_answer(sixth, 0, 1'b0, 8'hD0, 24'h30_0000, ANSWER_ACCEPTED, "request before a malformed block");
+    seen = answer_log.size();
+    reg_read(REG_STRAY_MARK, strays);
+    queue_block(sixth, $urandom_range(15, 12), 1'b1, 1'b1, 8'hD1, 24'h20_0000);
+    if (service_count < 256)
+      queue_block(service_count, 3, 1'b1, 1'b1, 8'hD2, 24'h20_0000);
+    wait_line_empty();
+    cycles(40);
+    if (answer_log.size() != seen)
+      fail($sformatf("%0d answers to the requests of malformed blocks, expected none", answer_log.size() - seen));
+    expect_counter(REG_STRAY_MARK, strays, "STRAY_MARK", "marks of malformed blocks");
+    expect_pending(sixth, 1'b1, "mark in a malformed block");
+    reg_write(service_address(sixth, FIELD_ENABLE), 32'h1);
+    expect_pending(sixth, 1'b1, "ENABLE written 1 while pending");
+    request_answer(sixth, 0, 1'b0, 8'hD3, 24'h20_0000, ANSWER_BUSY, "request with the mark lost");
+    reg_write(service_address(sixth, FIELD_ENABLE), 32'h0);
+    reg_write(service_address(sixth, FIELD_ENABLE), 32'h1);
+    expect_pending(sixth, 1'b0, "ENABLE written 0 and 1 with the mark lost");
+    request_answer(sixth, 0, 1'b0, 8'hD4, 24'h38_0000, ANSWER_ACCEPTED, "request after ENABLE 0 and 1");
+    queue_block(sixth, 5, 1'b1);
+    wait_line_empty();
+    cycles(20);
+    expect_pending(sixth, 1'b0, "mark after ENABLE 0 and 1");
+    expect_register(sixth, FIELD_NOMINAL, 32'h0038_0000, "NOMINAL", "mark after ENABLE 0 and 1");
+
+    drain();
+    expect_no_loss("resize_disabled");
+    expect_answers_done();
+    check_counters();
+    check_service(first);
+    check_service(second);
+    check_service(third);
+    check_service(sixth);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
   initial begin
+    string tests [$];
     model = new();
     void'($value$plusargs("test=%s", test_name));
     for (int service = 0; service < 256; service++) begin
@@ -2157,22 +2639,33 @@ module cashmere_bwa_tb;
       service_beats[service]     = 0;
     end
 
+    // A run may name several tests, separated by commas, because the
+    // sign-off allows twelve runs at most. They run in order after one
+    // power-up.
+    split(test_name, ",", tests);
+    if (tests.size() == 0)
+      fail("no test named");
     power_up();
-    case (test_name)
-      "workload":        test_workload();
-      "bank_collide":    test_bank_collide();
-      "burst":           test_burst();
-      "dominant":        test_dominant();
-      "resize_up":       test_resize_up();
-      "count_zero":      test_count_zero();
-      "ring_core_reset": test_ring_core_reset();
-      "malformed":       test_malformed();
-      "rovh":            test_rovh();
-      "gap":             test_gap();
-      "resets":          test_resets();
-      "protocol":        test_protocol();
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index])
+      case (tests[index])
+        "workload":        test_workload();
+        "bank_collide":    test_bank_collide();
+        "burst":           test_burst();
+        "dominant":        test_dominant();
+        "resize_up":       test_resize_up();
+        "count_zero":      test_count_zero();
+        "ring_core_reset": test_ring_core_reset();
+        "malformed":       test_malformed();
+        "rovh":            test_rovh();
+        "gap":             test_gap();
+        "resets":          test_resets();
+        "protocol":        test_protocol();
+        "saturate":        test_saturate();
+        "clear_saturated": test_clear_saturated();
+        "residue_bound":   test_residue_bound();
+        "resize_disabled": test_resize_disabled();
+        default:           fail($sformatf("unknown test %s", tests[index]));
+      endcase
     finish_run();
   end
 
