@@ -90,3 +90,15 @@ read-back-bad:
 	cat $(BAD_VIEWS)/report.txt; \
 	test $$status -ne 0 && tail -n 1 $(BAD_VIEWS)/report.txt | grep -qx 'READ-BACK FAIL' \
 	  && grep -q '^FAIL  func  ss  client_\*' $(BAD_VIEWS)/report.txt
+
+# ---------------------------------------------------------------- datasheet tables
+
+# The port timing tables of the integration datasheet, from the read-back
+# files of the hand-off views. PORT_TIMING_NAME names the run in the tables.
+PORT_TIMING_NAME ?= run R21
+
+.PHONY: port-timing
+
+port-timing:
+	python3 scripts/port_timing.py $(HANDOFF_DIR) "$(PORT_TIMING_NAME)" > $(HANDOFF_DIR)/port_timing.rst
+	mv $(HANDOFF_DIR)/port_timing.rst doc/port_timing.rst
