@@ -402,6 +402,9 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
   set swapped 0
   set seen [dict create]
   foreach scene {func_fast shift_fast func_slow shift_slow} {
+    # Swapped once the scene's paths are read: a swap leaves the path
+    # objects of the list stale, and reading one then stopped the session.
+    set picks [dict create]
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
                     -endpoint_path_count 1 -slack_max $swap_hold_target] {
       set endpoint [get_full_name [get_property $path endpoint]]
@@ -430,9 +433,12 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
         }
       }
       if {$best ne ""} {
-        swap_cell $best [slower_twin [$best getMaster]] hold
-        incr swapped
+        dict set picks [$best getName] $best
       }
+    }
+    foreach inst [dict values $picks] {
+      swap_cell $inst [slower_twin [$inst getMaster]] hold
+      incr swapped
     }
   }
   utl::info FLW 978 "Hold round $round: $short endpoints within $swap_hold_target ps of hold, $swapped cells to a slower flavour"

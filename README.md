@@ -211,7 +211,8 @@ with the scan flops swapped in. The flow uses that outline from run R5.
 | `runs/` | run table, run records, layout picture |
 | `scripts/` | CI steps, floorplan check, own sign-off checks |
 | `tests/cases/` | directed test inputs written for this project |
-| `eco/` | release 1.1: patches, the ECO's design list, ECO stage, its make steps and sign-off script |
+| `tests/faults/` | planted faults that the bench must catch (sign-off `faults` check) |
+| `eco/` | an earlier form of release 1.1 as an ECO on release 1.0's block; outside the build and CI, it runs at commit `884f18a` |
 
 ## Tools
 
@@ -227,10 +228,8 @@ make ci
 ```
 
 It runs the sign-off command's lock, design, bench (with the unit testbenches
-of the picker and the line receiver), mutants and coverage checks, the same
-checks of release 1.1's configuration on its patched copy of the sources
-(`make eco1-src` first), and beside
-them the flow through global placement with its own checks of constraints,
+of the picker, the line receiver and the core register block), mutants and
+coverage checks, and beside them the flow through global placement with its own checks of constraints,
 macros and supplies, the early sign-off run and the floorplan and scan check
 on a copy of the global placement that is legalized without repair
 (`flow/scripts/ci_legal.tcl`), and the bench at an odd `SERVICES` (`make
@@ -253,13 +252,8 @@ repair, route, swaps; `make eco-routed` stops after the second),
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
-`make shift-cuts`. For release 1.1: `make eco1-src` (the patched copy in
-`build/eco1/src`), `make eco1-synth`, `make eco1` (the ECO stage, in two
-sessions: edits, then the route of the changed nets), `make views-eco1`,
-`make signoff-eco1` (views, `signoff run signoff/cashmere_bwa_eco1.toml`
-and the own checks on the ECO block; `SIGNOFF_RELEASE=1` as for
-`make signoff`), and `make port-timing` or `make port-timing-eco1`, which
-write `doc/port_timing.rst` from the read-back files of the views.
+`make shift-cuts`, and `make port-timing`, which writes
+`doc/port_timing.rst` from the read-back files of the views.
 `scripts/setup_classes.tcl` classes the failing setup endpoints of a routed
 database, and `scripts/ir_map.py` draws the IR drop map of a sign-off run.
 The own checks take `NETLIST=...` or `ODB=...` to
@@ -267,8 +261,7 @@ judge another database.
 
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
-`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`, `eco1-synth`,
-`eco1`, `views-eco1`, `signoff-eco1`), and `bench-odd` and
+`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`), and `bench-odd` and
 `bench-odd-bad`, whose bench build is also kept by date, start by setting
 each tracked source under `rtl/`, `flow/`, `scripts/`, `signoff/` and `eco/`,
 `design.json`, `Makefile` and the `.mk` files back to its date in
