@@ -18,8 +18,8 @@
 #     takes its SLVT flavour, and so do such registers with hold room
 #     (cone passes); then every such logic cell on the
 #     worst path to each such endpoint, in passes;
-#  3. hold: on the worst path to each endpoint short of hold at any corner,
-#     the logic cell with the most setup room takes a slower flavour.
+#  3. hold: behind each endpoint short of hold at any corner, the nearest
+#     logic cell with a slower flavour and setup room takes it.
 # A net over its slew limit whose driver has no faster flavour, and a long
 # one-load net on the worst path of an endpoint still within the setup
 # margin, are listed for a buffer, which the patch session of eco.tcl
@@ -397,52 +397,76 @@ foreach endpoint [near_setup_endpoints $setup_margin] {
 
 # ---------------------------------------------------------------- 3. hold
 
-for {set round 0} {$round < $swap_rounds} {incr round} {
-  set short 0
-  set swapped 0
-  set seen [dict create]
-  foreach scene {func_fast shift_fast func_slow shift_slow} {
-    # Swapped once the scene's paths are read: a swap leaves the path
-    # objects of the list stale, and reading one then stopped the session.
-    set picks [dict create]
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
-                    -endpoint_path_count 1 -slack_max $swap_hold_target] {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      if {[dict exists $seen $endpoint]} {
-        continue
-      }
-      dict set seen $endpoint 1
-      incr short
-      # The cell with the most setup room, if it has enough
-      set best ""
-      set best_room $swap_setup_room
-      foreach {inst cell} [path_logic_cells $path] {
-        if {[slower_twin [$inst getMaster]] eq ""} {
-          continue
-        }
-        set room 1e9
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          set slack [get_property $output slack_max]
-          if {[string is double -strict $slack]} {
-            set room [expr {min($room, $slack)}]
-          }
-        }
-        if {$room >= $best_room} {
-          set best $inst
-          set best_room $room
-        }
-      }
-      if {$best ne ""} {
-        dict set picks [$best getName] $best
-      }
-    }
-    foreach inst [dict values $picks] {
-      swap_cell $inst [slower_twin [$inst getMaster]] hold
-      incr swapped
+# Endpoints are found by their pins' hold slack, not by paths: with an
+# endpoint short of hold at FF, reading the first path of the min search
+# stopped the session in OpenSTA (run R21). From each endpoint the walk goes
+# back through the input with the least hold slack, and the first logic cell
+# that has a slower flavour and enough setup room at its outputs takes it.
+proc hold_endpoint_pins {target} {
+  set pins {}
+  set candidates [all_registers -data_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set candidates [concat $candidates \
+        [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]]
     }
   }
-  utl::info FLW 978 "Hold round $round: $short endpoints within $swap_hold_target ps of hold, $swapped cells to a slower flavour"
-  if {!$swapped} {
+  foreach pin $candidates {
+    if {[pin_slack $pin slack_min] < $target} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc hold_pick {pin} {
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $::clock_cell_set [$inst getName]]} {
+      return ""
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      return ""
+    }
+    if {[slower_twin $master] ne "" && [output_slack $cell slack_max] >= $::swap_setup_room} {
+      return $inst
+    }
+    set pin ""
+    set worst 1e9
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set slack [pin_slack $input slack_min]
+      if {$slack < $worst} {
+        set worst $slack
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+for {set round 0} {$round < $swap_rounds} {incr round} {
+  set endpoints [hold_endpoint_pins $swap_hold_target]
+  set picks [dict create]
+  foreach pin $endpoints {
+    set inst [hold_pick $pin]
+    if {$inst ne ""} {
+      dict set picks [$inst getName] $inst
+    }
+  }
+  foreach inst [dict values $picks] {
+    swap_cell $inst [slower_twin [$inst getMaster]] hold
+  }
+  utl::info FLW 978 "Hold round $round: [llength $endpoints] endpoints within $swap_hold_target ps of hold, [dict size $picks] cells to a slower flavour"
+  if {![dict size $picks]} {
     break
   }
 }
