@@ -61,4 +61,8 @@ views is an estimate.
    R20   R19 final block, counter     192       ECO edits       +6.0       0            +10.5   --         --    81,135 placed    r20
          ECO of ``eco/eco1.tcl``                    (route
                                                     stopped)
+   R21   clean build of ``aa100c2``,  192       sign-off        +5.6       0            +3.0    0          0     81,469 routed    r21
+         RTL of release 1.1                         (slew and
+                                                    insertion
+                                                    missed)
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======
