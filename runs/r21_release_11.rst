@@ -127,10 +127,9 @@ Sign-off
 ``signoff run signoff/cashmere_bwa.toml --record`` on the final block
 passed lock, size, structure, placement, design, grid, crossings, equiv,
 bench, coverage, lvs, power, parasitics, slack, corners, macros, gatesim,
-drc, ir, mutants, rtl and routing, and failed electrical. Its constraint
-audit of the shift mode at SS was still running after 50 minutes when this
-record was written, so the clocks, sdc, constrained, exceptions, levels,
-goals, faults and record checks have no result here, and
+drc, ir, mutants, rtl, routing, constrained, exceptions, sdc and goals
+(levels not applicable), and failed electrical and clocks. Its faults and
+record checks had not ended when this record was written, so
 ``runs/signoff.csv`` still holds run R19's figures. The worst slacks of its
 timing reports are +5.6 ps of setup in ``func`` at SS (+261.0 at TT,
 +348.6 at FF) and +3.0 ps of hold at FF in both modes (+22.9 ps at SS in
@@ -141,6 +140,15 @@ timing reports are +5.6 ps of setup in ``func`` at SS (+261.0 at TT,
    FAIL  electrical   11 of 13 items passed, 918 s
            fail slew/func/SS: 3 pins over; worst u_buffer.write3_data[123]$_DFF_P_/SI 0.3704 ns (at most 0.32), _115415_/A 0.3577 ns (at most 0.32)
            fail slew/shift/SS: 3 pins over; worst u_buffer.write3_data[123]$_DFF_P_/SI 0.3704 ns (at most 0.32), _115415_/A 0.3577 ns (at most 0.32)
+
+   FAIL  clocks       11 of 13 items passed, 3108 s
+           fail slew/func/TT: 132.04 ps (at most 60), u_cdc_bridge.ring_held_wdata[14]$_DFFE_PP_/CLK; 56 of 9632 pins over
+           fail slew/shift/TT: 132.04 ps (at most 60), u_cdc_bridge.ring_held_wdata[14]$_DFFE_PP_/CLK; 56 of 9632 pins over
+
+The clock slew misses are on ``ring_clk`` leaves. The tree step's repair had
+warned that ``clknet_4_2__leaf_clk_ring`` and three other clock nets stayed
+over its slew target with one cluster of sinks each, and stopped with nets
+still over 60 ps; they were not mended later.
 
 The flow's own view after the swap session still counted five pins over
 its slew target at SS, and its slew step had buffered two nets whose
@@ -194,5 +202,6 @@ than the block's own in ``func`` (``client_*`` at SS) and 31.2 ps in
 ``shift`` (``scan_out`` at SS).
 
 Release 1.1 is therefore not signed off. Its RTL, tests and function checks
-are complete; the open items are the slew of three pins, the ``core_clk``
-insertion at SS and the ``macro_west`` offset at SS.
+are complete; the open items are the slew of three pins, the clock slew of
+56 ``ring_clk`` sinks, the ``core_clk`` insertion at SS and the
+``macro_west`` offset at SS.

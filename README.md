@@ -21,13 +21,14 @@ ENABLE clears the service's pending flag. Run R21 ran the goals of `make
 signoff` from an empty build folder with the flow of release 1.0, except for
 one fix of the ECO stage's swap session (record R21). Its block is not signed off: the
 sign-off command fails `electrical` on three pins over the signal slew
-limit at SS, and the own clock check fails on `core_clk` insertion at SS
-(376.4 ps against 350 ps) and on the `macro_west` offset. The other
-sign-off checks that had ended when this was written pass (its constraint
-audit, and with it the clocks, sdc, constrained, exceptions, levels, goals,
-faults and record checks, had not ended), as do the other own checks, and
-the hand-off views read back (record R21). `runs/signoff.csv` still holds
-run R19's figures. Release 1.1 is therefore not made.
+limit at SS and `clocks` on 56 `ring_clk` sink pins over the 60 ps clock
+slew limit at TT (worst 132.0 ps), and the own clock check fails on
+`core_clk` insertion at SS (376.4 ps against 350 ps) and on the
+`macro_west` offset. The other sign-off checks that had ended when this
+was written pass (the faults and record checks had not ended), as do the
+other own checks, and the hand-off views read back (record R21).
+`runs/signoff.csv` still holds run R19's figures. Release 1.1 is therefore
+not made.
 
 **Release 1.0 is commit `fc747c7`**, run R19's block, signed off by
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone (SIGNOFF PASS, 29
@@ -66,7 +67,7 @@ sources but for the documents.
 | Hold, `func` | met | +22.9 ps at SS, +14.3 ps at TT, +3.0 ps at FF | sign-off run, run R21 |
 | Setup and hold, `shift` | met | setup +947.1 ps at SS; hold +18.5 ps at SS, +14.3 ps at TT, +3.0 ps at FF | sign-off run, run R21 |
 | Signal slew | at most 0.32 ns | **missed**: 3 pins over at SS in both modes, worst 0.3704 ns (`u_buffer.write3_data[123]`, scan input) and 0.3577 ns | sign-off run, run R21 (`electrical` FAIL) |
-| Clock slew | at most 60 ps at TT | not read: the sign-off run's `clocks` check had not ended when this was written | sign-off run, run R21 |
+| Clock slew | at most 60 ps at TT | **missed**: 56 of 9,632 clock pins over, worst 132.0 ps at `u_cdc_bridge.ring_held_wdata[14]` (`ring_clk`), both modes | sign-off run, run R21 (`clocks` FAIL) |
 | core_clk insertion delay | at most 350 ps | **missed**: 376.4 ps at SS; 263.4 ps at FF | own clock check, run R21 |
 | Skew without scheduled offset | at most 80 ps | 63.2 ps at SS, 67.2 ps at FF | own clock check, run R21 |
 | Scheduled macro offsets | three groups, each within 20 ps at SS and FF | **missed** in `macro_west` at SS (-79.0 ps at bank 3 against -79 to -39); otherwise met: SS -56.5 to -81.3 (centre), -40.8 to -61.6 (east); FF -37.6 to -44.1, -41.0 to -59.3, -9.2 to -11.4 (west, centre, east) | own clock check, run R21 |
@@ -83,7 +84,8 @@ The worst paths are in the sign-off run's timing reports; record R21 gives
 the ECO stage's figures.
 
 Open misses of run R21's block: the signal slew of three pins at SS
-(sign-off `electrical`), `core_clk` insertion at SS (376.4 ps against
+(sign-off `electrical`), the clock slew of 56 `ring_clk` sink pins at TT
+(sign-off `clocks`), `core_clk` insertion at SS (376.4 ps against
 350 ps) and the `macro_west` offset at SS (own clock check). Record R21
 gives the stage walk of the late clock path and what was not tried. No
 item is on a `signoff/pending` list, since each is a miss of the block and
