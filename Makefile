@@ -15,7 +15,7 @@ CONFIG  := signoff/$(TOP).toml
 # bench is among them, since it also keeps its build in build/ by date: a
 # goal that did not remove the record could leave results newer than the
 # record's dates yet built from other sources.
-DATED_GOALS := synth place ci-flow cts grt route eco eco-routed final views signoff bench-odd bench-odd-bad
+DATED_GOALS := synth place ci-flow cts grt route eco eco-routed eco-clock final views signoff bench-odd bench-odd-bad
 
 ifndef SOURCE_DATES_SET
 DATED_RUN := $(filter $(DATED_GOALS),$(MAKECMDGOALS))

@@ -1,0 +1,85 @@
+# ============================================================================
+# clock_eco.mk : clock ECO stage on the ECO stage's routed block
+# ============================================================================
+
+# The ECO stage (eco.mk) ends with a routed block whose swaps are applied
+# (its 5_1_grt.odb). This stage takes a copy of it into a results folder of
+# its own and:
+#  1. eco_trim.tcl lists the balance cells to take out ahead of the latest
+#     core_clk taps, the ring_clk load groups to buffer and the signal nets
+#     to buffer for slew, timed as the clock check times them;
+#  2. eco_clock.tcl makes those changes, pads the endpoints then short of
+#     hold, and routes the nets of the changed cells alone;
+#  3. the swap, patch and apply sessions of eco.tcl trim the routed block by
+#     threshold-voltage swaps (and slew buffers), as in the ECO stage;
+#  4. the stock steps fill, write the final report and stream the GDS.
+# Every later target (sign-off, views, own checks) reads the final block
+# from $(FINAL_STAGE), which is this folder.
+ECO_STAGE       := $(FINAL_STAGE)
+CLOCK_ECO_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco_clock
+CLOCK_ECO_LOGS  := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_clock
+FINAL_STAGE     := $(CLOCK_ECO_STAGE)
+
+# Insertion target at SS in ps (the clock check's limit is 350), ring_clk
+# slew target at SS in ps (sign-off's limit is 60 ps at TT) and signal slew
+# target at SS in ps (limit 320)
+CLOCK_ECO_INSERTION_TARGET ?= 346
+CLOCK_ECO_CLOCK_SLEW       ?= 55
+CLOCK_ECO_SIGNAL_SLEW      ?= 312
+
+# As ORFS_ECO, in this stage's folder; the thread counts are pinned there.
+ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=eco_clock \
+  RESULTS_DIR=$(CLOCK_ECO_STAGE) \
+  LOG_DIR=$(CLOCK_ECO_LOGS) \
+  REPORTS_DIR=$(FLOW_WORK)/reports/asap7/$(TOP)/eco_clock \
+  OBJECTS_DIR=$(FLOW_WORK)/objects/asap7/$(TOP)/eco_clock \
+  NUM_CORES=8 \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*' \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
+  ECO_HOLD_ITERATIONS=$(ECO_HOLD_ITERATIONS) \
+  ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+  CLOCK_ECO_INSERTION_TARGET=$(CLOCK_ECO_INSERTION_TARGET) \
+  CLOCK_ECO_CLOCK_SLEW=$(CLOCK_ECO_CLOCK_SLEW) \
+  CLOCK_ECO_SIGNAL_SLEW=$(CLOCK_ECO_SIGNAL_SLEW)
+
+CLOCK_ECO_SOURCES := flow/clock_eco.mk flow/scripts/eco_trim.tcl flow/scripts/eco_clock.tcl
+
+CLOCK_ECO_ROUTED  := $(CLOCK_ECO_STAGE)/5_0_eco_routed.odb
+CLOCK_ECO_APPLIED := $(CLOCK_ECO_STAGE)/5_1_grt.odb
+.SECONDARY: $(CLOCK_ECO_ROUTED) $(CLOCK_ECO_APPLIED)
+
+.PHONY: eco-clock
+
+eco-clock: $(CLOCK_ECO_STAGE)/6_final.gds
+
+# The list and the changes, routed (steps 1 and 2)
+$(CLOCK_ECO_ROUTED): $(ECO_APPLIED) $(CLOCK_ECO_SOURCES)
+	rm -rf $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
+	mkdir -p $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
+	cp $(ECO_APPLIED) $(CLOCK_ECO_STAGE)/5_0_clock_input.odb
+	cp $(ECO_STAGE)/5_1_grt.sdc $(CLOCK_ECO_STAGE)/5_1_grt.sdc
+	cp $(ECO_STAGE)/1_2_yosys.v $(ECO_STAGE)/1_2_yosys.sdc $(CLOCK_ECO_STAGE)/
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=5_0_clock_trim
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_0_clock_route
+
+# Swaps, slew buffers and applied swaps (step 3)
+$(CLOCK_ECO_APPLIED): $(CLOCK_ECO_ROUTED)
+	rm -f $@
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_swap ECO_PART=swap ECO_LAST=apply
+
+# Fill, final report and GDS (step 4), as in eco.mk
+$(CLOCK_ECO_STAGE)/6_final.gds: $(CLOCK_ECO_APPLIED)
+	cp $(CLOCK_ECO_STAGE)/5_1_grt.odb $(CLOCK_ECO_STAGE)/5_2_route.odb
+	$(ORFS_CLOCK_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_CLOCK_ECO) do-finish
+	$(ORFS_CLOCK_ECO) do-gds
+	rm -f $(CLOCK_ECO_STAGE)/5_0_clock_input.odb $(CLOCK_ECO_ROUTED) \
+	  $(CLOCK_ECO_STAGE)/5_0_eco_patched.odb \
+	  $(CLOCK_ECO_STAGE)/eco_clock.spef $(CLOCK_ECO_STAGE)/eco_routed.spef
