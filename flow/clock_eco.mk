@@ -5,6 +5,7 @@
 # The ECO stage (eco.mk) ends with a routed block whose swaps are applied
 # (its 5_1_grt.odb). This stage takes a copy of it into a results folder of
 # its own and:
+#  0. eco_trunk.tcl routes the core_clk trunk nets again on M6 and M7;
 #  1. eco_trim.tcl lists the balance cells to take out ahead of the latest
 #     core_clk taps, the ring_clk load groups to buffer and the signal nets
 #     to buffer for slew, timed as the clock check times them;
@@ -25,7 +26,7 @@ FINAL_STAGE     := $(CLOCK_ECO_STAGE)
 # target at SS in ps (limit 320)
 CLOCK_ECO_INSERTION_TARGET ?= 346
 CLOCK_ECO_CLOCK_SLEW       ?= 55
-CLOCK_ECO_SIGNAL_SLEW      ?= 312
+CLOCK_ECO_SIGNAL_SLEW      ?= 318
 
 # As ORFS_ECO, in this stage's folder; the thread counts are pinned there.
 ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -48,7 +49,8 @@ ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   CLOCK_ECO_CLOCK_SLEW=$(CLOCK_ECO_CLOCK_SLEW) \
   CLOCK_ECO_SIGNAL_SLEW=$(CLOCK_ECO_SIGNAL_SLEW)
 
-CLOCK_ECO_SOURCES := flow/clock_eco.mk flow/scripts/eco_trim.tcl flow/scripts/eco_clock.tcl
+CLOCK_ECO_SOURCES := flow/clock_eco.mk flow/scripts/eco_trunk.tcl flow/scripts/eco_trim.tcl \
+  flow/scripts/eco_clock.tcl
 
 CLOCK_ECO_ROUTED  := $(CLOCK_ECO_STAGE)/5_0_eco_routed.odb
 CLOCK_ECO_APPLIED := $(CLOCK_ECO_STAGE)/5_1_grt.odb
@@ -58,13 +60,14 @@ CLOCK_ECO_APPLIED := $(CLOCK_ECO_STAGE)/5_1_grt.odb
 
 eco-clock: $(CLOCK_ECO_STAGE)/6_final.gds
 
-# The list and the changes, routed (steps 1 and 2)
+# The trunk routed again, the list and the changes, routed (steps 0 to 2)
 $(CLOCK_ECO_ROUTED): $(ECO_APPLIED) $(CLOCK_ECO_SOURCES)
 	rm -rf $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
 	mkdir -p $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
 	cp $(ECO_APPLIED) $(CLOCK_ECO_STAGE)/5_0_clock_input.odb
 	cp $(ECO_STAGE)/5_1_grt.sdc $(CLOCK_ECO_STAGE)/5_1_grt.sdc
 	cp $(ECO_STAGE)/1_2_yosys.v $(ECO_STAGE)/1_2_yosys.sdc $(CLOCK_ECO_STAGE)/
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trunk.tcl RUN_LOG_NAME_STEM=5_0_clock_trunk
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=5_0_clock_trim
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_0_clock_route
 
@@ -80,6 +83,6 @@ $(CLOCK_ECO_STAGE)/6_final.gds: $(CLOCK_ECO_APPLIED)
 	$(ORFS_CLOCK_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_CLOCK_ECO) do-finish
 	$(ORFS_CLOCK_ECO) do-gds
-	rm -f $(CLOCK_ECO_STAGE)/5_0_clock_input.odb $(CLOCK_ECO_ROUTED) \
+	rm -f $(CLOCK_ECO_STAGE)/5_0_clock_input.odb $(CLOCK_ECO_STAGE)/5_0_clock_trunk.odb $(CLOCK_ECO_ROUTED) \
 	  $(CLOCK_ECO_STAGE)/5_0_eco_patched.odb \
 	  $(CLOCK_ECO_STAGE)/eco_clock.spef $(CLOCK_ECO_STAGE)/eco_routed.spef

@@ -2,9 +2,10 @@
 # eco_clock.tcl : listed clock and slew changes, hold pads and their routes
 # ============================================================================
 
-# Second session of the clock ECO stage (flow/clock_eco.mk), run through the
-# ORFS 'run' target after eco_trim.tcl. It reads the ECO stage's routed
-# block (5_0_clock_input.odb) with the extraction of eco_trim.tcl, both
+# Third session of the clock ECO stage (flow/clock_eco.mk), run through the
+# ORFS 'run' target after eco_trim.tcl. It reads the routed block with its
+# trunk routed again (5_0_clock_trunk.odb) and the extraction of
+# eco_trim.tcl, both
 # modes in their flow form at SS and FF as four scenes (as eco.tcl does),
 # and then:
 #
@@ -102,7 +103,7 @@ proc pins_of {names} {
 foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
   read_liberty $lib
 }
-log_cmd read_db $::env(RESULTS_DIR)/5_0_clock_input.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_0_clock_trunk.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 log_cmd read_spef -name extracted $::env(RESULTS_DIR)/eco_clock.spef

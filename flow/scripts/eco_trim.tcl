@@ -2,9 +2,10 @@
 # eco_trim.tcl : clock and slew changes chosen on the ECO stage's block
 # ============================================================================
 
-# First session of the clock ECO stage (flow/clock_eco.mk), run through the
-# ORFS 'run' target on 5_0_clock_input.odb, a copy of the ECO stage's routed
-# block. It changes nothing: it extracts the block, writes the extraction
+# Second session of the clock ECO stage (flow/clock_eco.mk), run through the
+# ORFS 'run' target on 5_0_clock_trunk.odb, the ECO stage's routed block
+# with its core_clk trunk routed again (eco_trunk.tcl). It changes nothing
+# in the block: it extracts it, writes the extraction
 # for the next session (eco_clock.spef), and lists in eco_clock.txt the
 # changes that the next session (eco_clock.tcl) makes:
 #
@@ -33,14 +34,14 @@ set insertion_target [expr {[info exists ::env(CLOCK_ECO_INSERTION_TARGET)] ? $:
 # slew to 60 ps at TT, and slews at SS are the larger
 set clock_slew_target [expr {[info exists ::env(CLOCK_ECO_CLOCK_SLEW)] ? $::env(CLOCK_ECO_CLOCK_SLEW) : 55.0}]
 # Signal slew target at SS in ps, against the limit of 320 ps
-set signal_slew_target [expr {[info exists ::env(CLOCK_ECO_SIGNAL_SLEW)] ? $::env(CLOCK_ECO_SIGNAL_SLEW) : 312.0}]
+set signal_slew_target [expr {[info exists ::env(CLOCK_ECO_SIGNAL_SLEW)] ? $::env(CLOCK_ECO_SIGNAL_SLEW) : 318.0}]
 # Largest span in um of a group of ring_clk loads that one buffer drives
 set split_span 30.0
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-log_cmd read_db $::env(RESULTS_DIR)/5_0_clock_input.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_0_clock_trunk.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
