@@ -49,25 +49,28 @@ ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   CLOCK_ECO_CLOCK_SLEW=$(CLOCK_ECO_CLOCK_SLEW) \
   CLOCK_ECO_SIGNAL_SLEW=$(CLOCK_ECO_SIGNAL_SLEW)
 
-CLOCK_ECO_SOURCES := flow/clock_eco.mk flow/scripts/eco_trunk.tcl flow/scripts/eco_trim.tcl \
-  flow/scripts/eco_clock.tcl
-
+CLOCK_ECO_TRUNK   := $(CLOCK_ECO_STAGE)/5_0_clock_trunk.odb
 CLOCK_ECO_ROUTED  := $(CLOCK_ECO_STAGE)/5_0_eco_routed.odb
 CLOCK_ECO_APPLIED := $(CLOCK_ECO_STAGE)/5_1_grt.odb
-.SECONDARY: $(CLOCK_ECO_ROUTED) $(CLOCK_ECO_APPLIED)
+.SECONDARY: $(CLOCK_ECO_TRUNK) $(CLOCK_ECO_ROUTED) $(CLOCK_ECO_APPLIED)
 
 .PHONY: eco-clock
 
 eco-clock: $(CLOCK_ECO_STAGE)/6_final.gds
 
-# The trunk routed again, the list and the changes, routed (steps 0 to 2)
-$(CLOCK_ECO_ROUTED): $(ECO_APPLIED) $(CLOCK_ECO_SOURCES)
+# The trunk routed again (step 0), a database of its own, so that a change
+# to the later steps starts from it
+$(CLOCK_ECO_TRUNK): $(ECO_APPLIED) flow/scripts/eco_trunk.tcl
 	rm -rf $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
 	mkdir -p $(CLOCK_ECO_STAGE) $(CLOCK_ECO_LOGS)
 	cp $(ECO_APPLIED) $(CLOCK_ECO_STAGE)/5_0_clock_input.odb
 	cp $(ECO_STAGE)/5_1_grt.sdc $(CLOCK_ECO_STAGE)/5_1_grt.sdc
 	cp $(ECO_STAGE)/1_2_yosys.v $(ECO_STAGE)/1_2_yosys.sdc $(CLOCK_ECO_STAGE)/
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trunk.tcl RUN_LOG_NAME_STEM=5_0_clock_trunk
+
+# The list and the changes, routed (steps 1 and 2)
+$(CLOCK_ECO_ROUTED): $(CLOCK_ECO_TRUNK) flow/clock_eco.mk flow/scripts/eco_trim.tcl flow/scripts/eco_clock.tcl
+	rm -f $@ $(CLOCK_ECO_STAGE)/eco_clock.txt $(CLOCK_ECO_STAGE)/eco_clock.spef
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=5_0_clock_trim
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_0_clock_route
 

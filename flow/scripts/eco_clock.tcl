@@ -10,13 +10,14 @@
 # and then:
 #
 #  1. takes out the delay cells listed 'trim' (remove_buffers);
-#  2. puts a buffer on each listed 'split' group of ring_clk loads;
-#  3. puts a buffer halfway on each listed 'slew' net;
-#  4. puts one delay buffer ahead of every endpoint still short of hold in
+#  2. puts a delay cell ahead of each macro clock buffer listed 'delay';
+#  3. puts a buffer on each listed 'split' group of ring_clk loads;
+#  4. puts a buffer halfway on each listed 'slew' net;
+#  5. puts one delay buffer ahead of every endpoint still short of hold in
 #     any scene, where both slow scenes leave setup room, in rounds (the
 #     trims move registers earlier against their neighbours);
-#  5. legalizes the new cells with every other cell locked;
-#  6. routes the nets of every new, removed or reconnected cell: a global
+#  6. legalizes the new cells with every other cell locked;
+#  7. routes the nets of every new, removed or reconnected cell: a global
 #     route of the block, then a detailed route of those nets alone, every
 #     other wire kept (as the patch session of eco.tcl does);
 # and writes 5_0_eco_routed.odb, from which the swap, patch and apply
@@ -129,6 +130,7 @@ report_stage "input"
 # ---------------------------------------------------------------- listed changes
 
 set trims  {}
+set delays {}
 set splits {}
 set slews  {}
 set list_file [open $::env(RESULTS_DIR)/eco_clock.txt]
@@ -138,6 +140,7 @@ while {[gets $list_file line] >= 0} {
   }
   switch -- [lindex $line 0] {
     trim    { lappend trims [lindex $line 1] }
+    delay   { lappend delays [lindex $line 1] }
     split   { lappend splits [lrange $line 1 end] }
     slew    { lappend slews [lrange $line 1 end] }
     default { utl::error FLW 1021 "eco_clock.txt: unknown row '$line'" }
@@ -170,7 +173,22 @@ foreach name $trims {
 }
 utl::info FLW 1024 "Balance cells taken out: [llength $trims]"
 
-# 2. ring_clk load groups, each on a buffer of its own
+# 2. Delay cells ahead of macro clock buffers, one a row, each at its buffer
+set index 0
+foreach name $delays {
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL" || ![string match clock_macro_* $name]} {
+    utl::error FLW 1036 "Listed macro clock buffer $name is not in the block"
+  }
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  log_cmd insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_offset_buf -net_name clock_offset_net
+  incr index
+}
+utl::info FLW 1037 "Macro delay cells put in: [llength $delays]"
+
+# 3. ring_clk load groups, each on a buffer of its own
 set index 0
 foreach row $splits {
   set load_pins [pins_of [lrange $row 3 end]]
@@ -180,7 +198,7 @@ foreach row $splits {
 }
 utl::info FLW 1025 "ring_clk load groups buffered: [llength $splits]"
 
-# 3. A buffer halfway on each net over the slew target (as the patch
+# 4. A buffer halfway on each net over the slew target (as the patch
 # session of eco.tcl)
 set index 0
 foreach row $slews {

@@ -9,9 +9,12 @@
 # for the next session (eco_clock.spef), and lists in eco_clock.txt the
 # changes that the next session (eco_clock.tcl) makes:
 #
-#  trim  CELL            a balance cell ahead of a core_clk tap, to be taken
-#                        out, so that the tap's latest register clocks
-#                        earlier;
+#  trim  CELL            a balance cell ahead of a core_clk tap, or a delay
+#                        cell ahead of a macro's clock buffer, to be taken
+#                        out, so that the registers below clock earlier;
+#  delay BUFFER          a delay cell to be put ahead of a macro's clock
+#                        buffer, so that the macro keeps its scheduled
+#                        offset from the registers;
 #  split NET X Y PINS..  loads of a ring_clk net, to be driven by a buffer of
 #                        their own at (X, Y) um;
 #  slew  NET DRIVER      a signal net over the slew target, to get a buffer
@@ -226,11 +229,13 @@ utl::info FLW 1004 [format "Balance cells out: %d; latest core_clk register %.1f
 # offset against them (flow/clock_schedule.tcl). A macro whose late offset
 # at SS is then more than half a delay cell after its scheduled offset loses
 # delay cells of its own branch (clock_offset.tcl), nearest its buffer
-# first, as long as that brings it nearer the scheduled offset. A macro
-# that is early stays: this stage adds no delay cell.
+# first, as long as that brings it nearer the scheduled offset; one more
+# than half a delay cell before it gets delay cells (below).
 source $::env(BWA_FLOW)/clock_schedule.tcl
 set half_cell 10.0
+set delay_cell BUFx2_ASAP7_75t_SL
 set macro_trimmed 0
+set macro_added 0
 foreach entry $clock_schedule {
   lassign $entry group masters pin_names offset
   set target [dict get $offset ss]
@@ -267,12 +272,31 @@ foreach entry $clock_schedule {
       utl::info FLW 1013 [format "Macro %s (%s): delay cell %s out, late offset %.1f ps to %.1f ps, scheduled %.0f ps" \
         [$inst getName] $group $name $late $moved $target]
     }
+    # A macro more than half a delay cell before its scheduled offset gets
+    # delay cells ahead of its buffer, as the clock offset step of the tree
+    # gives them.
+    set added 0
+    while {$added < 6} {
+      set late [expr {[latest $pins] - [mean_arrival $all_sinks]}]
+      if {$target - $late <= $half_cell} {
+        break
+      }
+      lassign [[$buffer findITerm A] getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_offset_buf -net_name clock_offset_net
+      lappend rows [list delay [$buffer getName]]
+      incr added
+      incr macro_added
+      utl::info FLW 1019 [format "Macro %s (%s): delay cell in, late offset %.1f ps to %.1f ps, scheduled %.0f ps" \
+        [$inst getName] $group $late [expr {[latest $pins] - [mean_arrival $all_sinks]}] $target]
+    }
     utl::info FLW 1014 [format "Macro %s (%s): late offset %.1f ps, early %.1f ps at SS, scheduled %.0f ps" \
       [$inst getName] $group [expr {[latest $pins] - [mean_arrival $all_sinks]}] \
       [expr {[earliest_min $pins] - [mean_arrival $all_sinks min]}] $target]
   }
 }
-utl::info FLW 1015 "Macro delay cells out: $macro_trimmed"
+utl::info FLW 1015 "Macro delay cells out: $macro_trimmed, in: $macro_added"
 
 # ---------------------------------------------------------------- ring_clk slew
 
