@@ -388,5 +388,71 @@ log_cmd detailed_route {*}[route_arguments 5_clock_drc.rpt]
 if {![design_is_routed]} {
   utl::error FLW 1034 "The clock ECO's detailed route left unrouted nets"
 }
+
+# Nets of the violations in a detailed route's report
+proc violation_nets {report} {
+  set nets [dict create]
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets]]
+}
+
+# Violations left where the route squeezed a new cell's net in beside
+# nets that kept their wires (run R22's first route: shorts on M2 between
+# hold pad nets and their neighbours): the nets of each violation lose
+# their wires and are routed again together, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [violation_nets $::env(REPORTS_DIR)/5_clock_drc.rpt] violations nets
+  if {$violations == 0} {
+    break
+  }
+  set destroyed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1038 "Route round $round: $violations violations, $destroyed of their nets routed again"
+  if {$destroyed == 0} {
+    break
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock_$round.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  file rename -force $::env(REPORTS_DIR)/5_clock_drc.rpt $::env(REPORTS_DIR)/5_clock_drc_round[expr {$round - 1}].rpt
+  log_cmd detailed_route {*}[route_arguments 5_clock_drc.rpt]
+  if {![design_is_routed]} {
+    utl::error FLW 1039 "Route round $round left unrouted nets"
+  }
+}
+lassign [violation_nets $::env(REPORTS_DIR)/5_clock_drc.rpt] violations nets
+if {$violations} {
+  utl::error FLW 1046 "The clock ECO's routes end with $violations violations"
+}
 log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
 utl::info FLW 1035 "Clock ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb"
