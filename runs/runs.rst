@@ -14,7 +14,9 @@ clocks and placement parasitics. For a routed run both are the sign-off
 command's worst figures over both modes and all corners, on extracted
 parasitics. Run R20's are the ECO stage's own figures before its route, on
 the extraction of release 1.0's block with the changed nets estimated from
-placement. Overflow and DRC are given once the stage
+placement; run R22's are the clock ECO stage's own figures before its
+route, on its extraction of run R21's block with the trunk routed again and
+the changed nets estimated from placement. Overflow and DRC are given once the stage
 that measures them has run. Timing that rests on the macros' typical-only
 views is an estimate.
 
@@ -65,4 +67,7 @@ views is an estimate.
          RTL of release 1.1                         (slew and
                                                     insertion
                                                     missed)
+   R22   R21 ECO block, clock ECO     192       clock ECO       -5.0       --           +5.0    0          --    placed           r22
+         stage of ``4c2ae83``                   route (not
+                                                    converged)
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

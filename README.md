@@ -28,7 +28,18 @@ slew limit at TT (worst 132.0 ps), and the own clock check fails on
 was written pass (the faults and record checks had not ended), as do the
 other own checks, and the hand-off views read back (record R21).
 `runs/signoff.csv` still holds run R19's figures. Release 1.1 is therefore
-not made.
+not made. Each miss stands in `signoff/pending` with its figure.
+
+**The clock ECO stage (`make eco-clock`, record R22) is written to mend
+those misses on run R21's block and has not yet run to its end.** It now
+ends `make final`, so `make signoff` builds it. In run R22, on run R21's
+ECO block, routing the twelve `core_clk` trunk nets again on M6 and M7
+took the latest register from 376.4 ps to 348.3 ps at SS in the stage's
+own timing, and taking out four balance cells to 345.4 ps, with eleven
+macro delay cells keeping every macro within 10 ps of its scheduled
+offset at SS. The route of the changed nets had not converged when this
+was written (record R22). No block of the stage has been measured by the
+sign-off command or the own checks.
 
 **Release 1.0 is commit `fc747c7`**, run R19's block, signed off by
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone (SIGNOFF PASS, 29
@@ -86,10 +97,10 @@ the ECO stage's figures.
 Open misses of run R21's block: the signal slew of three pins at SS
 (sign-off `electrical`), the clock slew of 56 `ring_clk` sink pins at TT
 (sign-off `clocks`), `core_clk` insertion at SS (376.4 ps against
-350 ps) and the `macro_west` offset at SS (own clock check). Record R21
-gives the stage walk of the late clock path and what was not tried. No
-item is on a `signoff/pending` list, since each is a miss of the block and
-not of a limit. Known weaknesses:
+350 ps) and the `macro_west` offset at SS (own clock check), each a row of
+`signoff/pending` until a block passes. Record R21 gives the stage walk of
+the late clock path, and record R22 the clock ECO stage that is to mend
+them. Known weaknesses:
 
 - The hand-off timing models take each clock-to-output from the latest
   path, so their earliest clock-to-output is later than the block's own,
@@ -131,8 +142,13 @@ not of a limit. Known weaknesses:
 - The setup-buffer step of the swap session has listed a buffer only in a
   scratch session on run R17's block; no setup buffer has yet been
   inserted and routed.
-- The trunk nets are not held to M6 and M7 as the plan says, because the
-  global router takes one layer range for all clock nets.
+- The flow's own global route puts the trunk nets on M4 and M5 with the
+  rest of the clock nets, because the global router takes one layer range
+  for all of them. Only the clock ECO stage routes the trunk on M6 and M7,
+  on the routed block, where the trunk nets are the only clock nets
+  without wires (`flow/scripts/eco_trunk.tcl`).
+- The clock ECO stage chooses its balance and macro delay cells at SS
+  alone; the macro offsets at FF are measured by the clock check only.
 - The repair after global routing is bounded at 150 iterations.
 - The critical class of the picker cannot be raised from the ports
   (specification, section 4.2), so its mutant survives. The sign-off
@@ -222,7 +238,12 @@ takes hours and runs outside CI. Other targets are `make bench`,
 shift mode), `make grt`, `make route`, `make eco` (the ECO stage on the
 routed block, to its GDS, in three make steps that each end in a database:
 repair, route, swaps; `make eco-routed` stops after the second),
-`make final`, `make views`,
+`make eco-clock` (the clock ECO stage on the ECO stage's block: the
+`core_clk` trunk routed again on M6 and M7, balance and macro delay cells
+taken out or put in to the clock check's limits, buffers for `ring_clk`
+and signal slew, hold pads, the changed nets routed, then the ECO stage's
+swap sessions, fill, final report and GDS; its final block is the one that
+every later target reads), `make final`, `make views`,
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
@@ -235,7 +256,7 @@ judge another database.
 
 The flow decides by file dates, and `build/` outlives the checkout, so the
 targets that build flow results (`synth`, `place`, `ci-flow`, `cts`, `grt`,
-`route`, `eco`, `eco-routed`, `final`, `views`, `signoff`), and `bench-odd` and
+`route`, `eco`, `eco-routed`, `eco-clock`, `final`, `views`, `signoff`), and `bench-odd` and
 `bench-odd-bad`, whose bench build is also kept by date, start by setting
 each tracked source under `rtl/`, `flow/`, `scripts/`, `signoff/` and `eco/`,
 `design.json`, `Makefile` and the `.mk` files back to its date in
