@@ -58,7 +58,8 @@ the middle bank channel, where its route held 13 to 47 shorts.
 The stage
 =========
 
-``make eco-clock`` (and ``make final``, which now ends with it) runs:
+``make eco-clock`` runs, in a results folder of its own (``make final``
+and the later targets still read the ECO stage's block):
 
 0. ``eco_trunk.tcl``: the twelve trunk nets, from the root's net down to
    the taps' balance cells, the macro branches and the clock gates, lose
@@ -128,9 +129,24 @@ The rerouted trunk cost func setup at SS 10.6 ps against run R21's block
 (one endpoint at -5.0 ps), which the swap session is to mend by
 threshold-voltage swaps. The detailed route of the 169 changed nets went
 from 229 violations to 4 in eight iterations and then held between 30
-and 57 shorts on M2, each between a hold pad's net and a neighbour that
-kept its wire, until its 64th iteration (43 left). The stage then routes
-the nets of each violation again (up to three rounds); its first round
-had 124 violations after one iteration when this record was written.
+and 57 until its 64th iteration, which left 43. A first trial of the same
+session, without the rounds below, had left shorts on M2 between hold pad
+nets and neighbours that kept their wires. The 43 left here lie in one
+patch of dense logic at x 362 to 373 um, y 143 to 148 um: 31
+``Lef58EolKeepOut``, 9 ``Lef58SpacingEndOfLine``, 2 ``Metal Spacing`` (one
+against VSS on M3) and 1 short, between signal nets on M2 to M4. The
+stage's first round took the wires off the 21 signal nets of those
+violations and routed them again; it ended with the same 43 violations,
+in the same report, after 18 iterations. The run was stopped in the
+second round, since the rounds did not move the violations.
 
-ROUTESTATE
+Not found yet: which new cell's placement or pins hold the violations in
+place. The stage's rounds take only the nets that the report names, and
+the VSS shape and the cells' own pins stay. The next step is to read the
+routed block in that patch (the new cells legalized there and the wires
+beside them) before another route; a route that also frees every net
+with a wire over each new cell is the change to try.
+
+Because the route did not end clean, the stage is not part of ``make
+final``: the build, the sign-off command and the own checks still take
+the ECO stage's block of run R21.

@@ -30,16 +30,20 @@ other own checks, and the hand-off views read back (record R21).
 `runs/signoff.csv` still holds run R19's figures. Release 1.1 is therefore
 not made. Each miss stands in `signoff/pending` with its figure.
 
-**The clock ECO stage (`make eco-clock`, record R22) is written to mend
-those misses on run R21's block and has not yet run to its end.** It now
-ends `make final`, so `make signoff` builds it. In run R22, on run R21's
-ECO block, routing the twelve `core_clk` trunk nets again on M6 and M7
-took the latest register from 376.4 ps to 348.3 ps at SS in the stage's
-own timing, and taking out four balance cells to 345.4 ps, with eleven
-macro delay cells keeping every macro within 10 ps of its scheduled
-offset at SS. The route of the changed nets had not converged when this
-was written (record R22). No block of the stage has been measured by the
-sign-off command or the own checks.
+**A clock ECO stage (`make eco-clock`, record R22) is on trial** to mend
+those misses on run R21's block. It is not part of `make final` or `make
+signoff`, which still build and judge the ECO stage's block, because its
+route has not yet ended clean. In run R22, on run R21's ECO block, routing
+the twelve `core_clk` trunk nets again on M6 and M7 ended with 0 router
+violations and took the latest register from 376.4 ps to 348.3 ps at SS
+in the stage's own timing; taking out four balance cells brought it to
+345.4 ps, and eleven macro delay cells put every macro within 7.8 ps of
+its scheduled offset at SS. The route of the changed nets that followed
+(169 nets: balance cells out, macro delay cells, eleven `ring_clk` load
+buffers, one slew buffer, 62 hold pads) held 43 violations after 64
+iterations and again after a round that routed their nets anew, and the
+run was stopped there (record R22). No block of the stage has been
+measured by the sign-off command or the own checks.
 
 **Release 1.0 is commit `fc747c7`**, run R19's block, signed off by
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone (SIGNOFF PASS, 29
@@ -99,8 +103,7 @@ Open misses of run R21's block: the signal slew of three pins at SS
 (sign-off `clocks`), `core_clk` insertion at SS (376.4 ps against
 350 ps) and the `macro_west` offset at SS (own clock check), each a row of
 `signoff/pending` until a block passes. Record R21 gives the stage walk of
-the late clock path, and record R22 the clock ECO stage that is to mend
-them. Known weaknesses:
+the late clock path, and record R22 the clock ECO stage on trial. Known weaknesses:
 
 - The hand-off timing models take each clock-to-output from the latest
   path, so their earliest clock-to-output is later than the block's own,
@@ -238,12 +241,12 @@ takes hours and runs outside CI. Other targets are `make bench`,
 shift mode), `make grt`, `make route`, `make eco` (the ECO stage on the
 routed block, to its GDS, in three make steps that each end in a database:
 repair, route, swaps; `make eco-routed` stops after the second),
-`make eco-clock` (the clock ECO stage on the ECO stage's block: the
-`core_clk` trunk routed again on M6 and M7, balance and macro delay cells
-taken out or put in to the clock check's limits, buffers for `ring_clk`
-and signal slew, hold pads, the changed nets routed, then the ECO stage's
-swap sessions, fill, final report and GDS; its final block is the one that
-every later target reads), `make final`, `make views`,
+`make eco-clock` (the clock ECO stage on the ECO stage's block, on trial:
+the `core_clk` trunk routed again on M6 and M7, balance and macro delay
+cells taken out or put in to the clock check's limits, buffers for
+`ring_clk` and signal slew, hold pads, the changed nets routed, then the
+ECO stage's swap sessions, fill, final report and GDS in a folder of its
+own), `make final`, `make views`,
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
