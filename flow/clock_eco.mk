@@ -27,6 +27,8 @@ CLOCK_ECO_LOGS  := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_clock
 CLOCK_ECO_INSERTION_TARGET ?= 346
 CLOCK_ECO_CLOCK_SLEW       ?= 55
 CLOCK_ECO_SIGNAL_SLEW      ?= 318
+# Hold slack in ps below which an endpoint gets a pad (eco_clock.tcl)
+CLOCK_ECO_PAD_SLACK        ?= 0
 
 # As ORFS_ECO, in this stage's folder; the thread counts are pinned there.
 ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -47,7 +49,8 @@ ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
   CLOCK_ECO_INSERTION_TARGET=$(CLOCK_ECO_INSERTION_TARGET) \
   CLOCK_ECO_CLOCK_SLEW=$(CLOCK_ECO_CLOCK_SLEW) \
-  CLOCK_ECO_SIGNAL_SLEW=$(CLOCK_ECO_SIGNAL_SLEW)
+  CLOCK_ECO_SIGNAL_SLEW=$(CLOCK_ECO_SIGNAL_SLEW) \
+  CLOCK_ECO_PAD_SLACK=$(CLOCK_ECO_PAD_SLACK)
 
 CLOCK_ECO_TRUNK   := $(CLOCK_ECO_STAGE)/5_0_clock_trunk.odb
 CLOCK_ECO_ROUTED  := $(CLOCK_ECO_STAGE)/5_0_eco_routed.odb

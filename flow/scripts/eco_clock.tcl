@@ -13,9 +13,9 @@
 #  2. puts a delay cell ahead of each macro clock buffer listed 'delay';
 #  3. puts a buffer on each listed 'split' group of ring_clk loads;
 #  4. puts a buffer halfway on each listed 'slew' net;
-#  5. puts one delay buffer ahead of every endpoint still short of hold in
-#     any scene, where both slow scenes leave setup room, in rounds (the
-#     trims move registers earlier against their neighbours);
+#  5. puts one delay buffer ahead of every endpoint short of hold in any
+#     scene, where both slow scenes leave setup room, in rounds (the trims
+#     and the faster trunk move registers against their neighbours);
 #  6. legalizes the new cells with every other cell locked;
 #  7. routes the nets of every new, removed or reconnected cell: a global
 #     route of the block, then a detailed route of those nets alone, every
@@ -241,8 +241,14 @@ report_stage "changed"
 # ---------------------------------------------------------------- hold pads
 
 # As the hold padding of eco.tcl: each round puts one delay buffer ahead of
-# every endpoint within half the hold margin in any scene whose setup slack
-# in both slow scenes leaves room for it.
+# every endpoint short of hold in any scene whose setup slack in both slow
+# scenes leaves room for it. Short means below CLOCK_ECO_PAD_SLACK (ps),
+# which is 0: the swap session's hold step brings the endpoints just above
+# it to its own target. With half the ECO stage's hold margin (5 ps) run
+# R22 padded 62 endpoints, of which one failed, and six of those pads, on
+# input registers by the north edge, stood beside the 43 violations that
+# its route could not clear.
+set pad_slack [expr {[info exists ::env(CLOCK_ECO_PAD_SLACK)] ? $::env(CLOCK_ECO_PAD_SLACK) : 0.0}]
 set pad_cell       BUFx2_ASAP7_75t_L
 set pad_rounds     8
 set pad_setup_room 40
@@ -263,7 +269,7 @@ for {set round 0} {$round < $pad_rounds && $pads < $pad_limit} {incr round} {
   set short [dict create]
   foreach scene {func_fast shift_fast func_slow shift_slow} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count $pad_limit \
-                    -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+                    -endpoint_path_count 1 -slack_max $pad_slack] {
       set pin [get_property $path endpoint]
       dict set short [get_full_name $pin] $pin
     }
@@ -287,8 +293,8 @@ for {set round 0} {$round < $pad_rounds && $pads < $pad_limit} {incr round} {
     incr pads
     incr padded
   }
-  utl::info FLW 1030 [format "Hold padding round %d: %d endpoints within %.1f ps of hold, %d with %d ps of setup room, %d padded" \
-    $round [dict size $short] [expr {$hold_margin / 2.0}] [expr {[llength $roomy] / 2}] $pad_setup_room $padded]
+  utl::info FLW 1030 [format "Hold padding round %d: %d endpoints below %.1f ps of hold, %d with %d ps of setup room, %d padded" \
+    $round [dict size $short] $pad_slack [expr {[llength $roomy] / 2}] $pad_setup_room $padded]
   if {$padded == 0} {
     break
   }
