@@ -14,9 +14,10 @@
 #  3. the swap, patch and apply sessions of eco.tcl trim the routed block by
 #     threshold-voltage swaps (and slew buffers), as in the ECO stage;
 #  4. the stock steps fill, write the final report and stream the GDS.
-# The stage is on trial (record R22): its route of the changed nets has not
-# yet ended clean, so `make final` and every later target (sign-off, views,
-# own checks) still read the ECO stage's block from $(FINAL_STAGE).
+# The stage is on trial (record R22): its block has not yet been through
+# steps 3 and 4 and sign-off, so `make final` and every later target
+# (sign-off, views, own checks) still read the ECO stage's block from
+# $(FINAL_STAGE).
 ECO_STAGE       := $(FINAL_STAGE)
 CLOCK_ECO_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco_clock
 CLOCK_ECO_LOGS  := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_clock

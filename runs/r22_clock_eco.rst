@@ -12,7 +12,8 @@ pins over the clock slew limit at TT, ``core_clk`` insertion at SS (376.4 ps
 against 350 ps) and the ``macro_west`` offset at SS. Run R22 adds a clock
 ECO stage (``flow/clock_eco.mk``) after the ECO stage and runs it on run
 R21's ECO block (``eco/5_1_grt.odb`` of the build folder, kept from run
-R21), with the flow sources of commit ``4c2ae83``.
+R21), with the flow sources of commit ``4c2ae83`` and, for the route that
+ended clean, of commit ``dbed960``.
 
 Cause of the late clock
 =======================
@@ -74,7 +75,7 @@ and the later targets still read the ECO stage's block):
    that stands more than 30 um from their driver, and signal nets with a
    pin over 318 ps at SS get a buffer halfway.
 2. ``eco_clock.tcl``: the listed changes, one delay buffer ahead of each
-   endpoint within 5 ps of hold in any scene, the new cells legalized with
+   endpoint short of hold in any scene, the new cells legalized with
    every other cell locked, and a route of the changed nets alone; the nets
    of any violation left are routed again, up to three rounds.
 3. the swap, patch and apply sessions of ``eco.tcl``, as in the ECO stage;
@@ -140,13 +141,40 @@ violations and routed them again; it ended with the same 43 violations,
 in the same report, after 18 iterations. The run was stopped in the
 second round, since the rounds did not move the violations.
 
-Not found yet: which new cell's placement or pins hold the violations in
-place. The stage's rounds take only the nets that the report names, and
-the VSS shape and the cells' own pins stay. The next step is to read the
-routed block in that patch (the new cells legalized there and the wires
-beside them) before another route; a route that also frees every net
-with a wire over each new cell is the change to try.
+A session that made the same changes up to the legalization and listed the
+new cells found no new cell inside that patch, but six of the 62 hold pads
+just north of it, at y 148.8 to 150.1 um and x 352 to 392 um, on input
+registers by the north edge; the first trial's shorts had also been on a
+pad net there (``eco_clock_hold_net_58...`` against
+``u_line_rx.pin_data[121]``). The pad rule was that of the ECO stage, every
+endpoint within half its 10 ps hold margin, and only one of the 62
+endpoints failed hold (-2.6 ps at FF). The stage now pads only endpoints
+below 0 ps (``CLOCK_ECO_PAD_SLACK``) and leaves the rest to the swap
+session's hold step, whose target is 3 ps.
 
-Because the route did not end clean, the stage is not part of ``make
-final``: the build, the sign-off command and the own checks still take
-the ECO stage's block of run R21.
+The session run again with that rule (flow sources of ``dbed960``, the
+same trunk database and the same 27 listed changes) padded one endpoint,
+and the route of the 47 changed nets went from 174 violations to 4, 1 and
+0 in three iterations (23 min 33 s, peak 41.1 GB on twelve threads). Its
+routed block, ``5_0_eco_routed.odb``, stands in the stage's folder of the
+build:
+
+.. code-block:: text
+
+   [INFO FLW-1030] Hold padding round 0: 1 endpoints below 0.0 ps of hold, 1 with 40 ps of setup room, 1 padded
+   [INFO FLW-1020] padded   func  slow  setup     -5.0 ps      1 failing  hold    11.7 ps     0 failing  slew   0  cap   0
+   [INFO FLW-1020] padded   func  fast  setup    334.3 ps      0 failing  hold     0.1 ps     0 failing  slew   0  cap   0
+   [INFO FLW-1020] padded   shift fast  setup   1037.9 ps      0 failing  hold     0.1 ps     0 failing  slew   0  cap   0
+   [INFO FLW-1031] Cells: 91817 before, 91837 after; nets to route again: 47
+   [INFO FLW-1035] Clock ECO block routed and written: .../eco_clock/5_0_eco_routed.odb
+
+Not run on it yet: the swap, patch and apply sessions (the func setup
+miss of -5.0 ps at SS and the hold of +0.1 ps at FF are theirs to mend),
+the fill, final report and GDS, the hand-off views, the sign-off command
+and the own checks. Every figure above is the stage's own, on its
+extraction with the changed nets estimated from placement, and none is
+sign-off's.
+
+Until its block has been through those steps, the stage is not part of
+``make final``: the build, the sign-off command and the own checks still
+take the ECO stage's block of run R21.

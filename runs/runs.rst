@@ -67,7 +67,8 @@ views is an estimate.
          RTL of release 1.1                         (slew and
                                                     insertion
                                                     missed)
-   R22   R21 ECO block, clock ECO     192       clock ECO       -5.0       --           +5.0    0          --    placed           r22
-         stage of ``4c2ae83``                   route (not
-                                                    converged)
+   R22   R21 ECO block, clock ECO     192       clock ECO       -5.0       --           +0.1    0          --    91,837 routed    r22
+         stage of ``dbed960``                       route (0
+                                                    router
+                                                    violations)
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -33,17 +33,18 @@ not made. Each miss stands in `signoff/pending` with its figure.
 **A clock ECO stage (`make eco-clock`, record R22) is on trial** to mend
 those misses on run R21's block. It is not part of `make final` or `make
 signoff`, which still build and judge the ECO stage's block, because its
-route has not yet ended clean. In run R22, on run R21's ECO block, routing
-the twelve `core_clk` trunk nets again on M6 and M7 ended with 0 router
-violations and took the latest register from 376.4 ps to 348.3 ps at SS
-in the stage's own timing; taking out four balance cells brought it to
-345.4 ps, and eleven macro delay cells put every macro within 7.8 ps of
-its scheduled offset at SS. The route of the changed nets that followed
-(169 nets: balance cells out, macro delay cells, eleven `ring_clk` load
-buffers, one slew buffer, 62 hold pads) held 43 violations after 64
-iterations and again after a round that routed their nets anew, and the
-run was stopped there (record R22). No block of the stage has been
-measured by the sign-off command or the own checks.
+block has not yet been through its last steps. In run R22, on run R21's
+ECO block, routing the twelve `core_clk` trunk nets again on M6 and M7
+ended with 0 router violations and took the latest register from
+376.4 ps to 348.3 ps at SS in the stage's own timing; taking out four
+balance cells brought it to 345.4 ps, and eleven macro delay cells put
+every macro within 7.8 ps of its scheduled offset at SS. With eleven
+`ring_clk` load buffers, one slew buffer and one hold pad, the route of
+the 47 changed nets ended with 0 router violations (a first run with 62
+pads had held 43). The stage's swap sessions, which are to mend the func
+setup miss of -5.0 ps at SS that the faster trunk left in the stage's own
+timing, its final steps, the views, the sign-off command and the own
+checks have not been run on its block.
 
 **Release 1.0 is commit `fc747c7`**, run R19's block, signed off by
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone (SIGNOFF PASS, 29
