@@ -28,7 +28,10 @@ slew limit at TT (worst 132.0 ps), and the own clock check fails on
 was written pass (the faults and record checks had not ended), as do the
 other own checks, and the hand-off views read back (record R21).
 `runs/signoff.csv` still holds run R19's figures. Release 1.1 is therefore
-not made. Each miss stands in `signoff/pending` with its figure.
+not made. Each miss stands in `signoff/pending` with its figure. The
+sign-off command now on the machine (version 1.6d) also has the checks
+`frozen`, `antenna` and `rebuilt`, which run R21's sign-off run did not
+have; they have not been run on any block of release 1.1.
 
 **A clock ECO stage (`make eco-clock`, record R22) is on trial** to mend
 those misses on run R21's block. It is not part of `make final` or `make
