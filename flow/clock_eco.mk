@@ -13,14 +13,15 @@
 #     hold, and routes the nets of the changed cells alone;
 #  3. the swap, patch and apply sessions of eco.tcl trim the routed block by
 #     threshold-voltage swaps (and slew buffers), as in the ECO stage;
-#  4. the stock steps fill, write the final report and stream the GDS.
-# The stage is on trial (record R22): its block has not yet been through
-# steps 3 and 4 and sign-off, so `make final` and every later target
-# (sign-off, views, own checks) still read the ECO stage's block from
-# $(FINAL_STAGE).
+#  4. eco_extract.tcl extracts the swapped block, and eco_clock.tcl runs
+#     again on it with no list and pads the endpoints still short of hold;
+#  5. the stock steps fill, write the final report and stream the GDS.
+# Its block is the final block: `make final` builds it, and the hand-off
+# views, sign-off and the own checks read it from $(BLOCK_STAGE).
 ECO_STAGE       := $(FINAL_STAGE)
 CLOCK_ECO_STAGE := $(FLOW_WORK)/results/asap7/$(TOP)/eco_clock
 CLOCK_ECO_LOGS  := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_clock
+BLOCK_STAGE     := $(CLOCK_ECO_STAGE)
 
 # Insertion target at SS in ps (the clock check's limit is 350), ring_clk
 # slew target at SS in ps (sign-off's limit is 60 ps at TT) and signal slew
@@ -28,8 +29,10 @@ CLOCK_ECO_LOGS  := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_clock
 CLOCK_ECO_INSERTION_TARGET ?= 346
 CLOCK_ECO_CLOCK_SLEW       ?= 55
 CLOCK_ECO_SIGNAL_SLEW      ?= 318
-# Hold slack in ps below which an endpoint gets a pad (eco_clock.tcl)
+# Hold slack in ps below which an endpoint gets a pad (eco_clock.tcl),
+# before the swap sessions and after them
 CLOCK_ECO_PAD_SLACK        ?= 0
+CLOCK_ECO_HOLD_TARGET      ?= 2
 
 # As ORFS_ECO, in this stage's folder; the thread counts are pinned there.
 ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -56,7 +59,8 @@ ORFS_CLOCK_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 CLOCK_ECO_TRUNK   := $(CLOCK_ECO_STAGE)/5_0_clock_trunk.odb
 CLOCK_ECO_ROUTED  := $(CLOCK_ECO_STAGE)/5_0_eco_routed.odb
 CLOCK_ECO_APPLIED := $(CLOCK_ECO_STAGE)/5_1_grt.odb
-.SECONDARY: $(CLOCK_ECO_TRUNK) $(CLOCK_ECO_ROUTED) $(CLOCK_ECO_APPLIED)
+CLOCK_ECO_HELD    := $(CLOCK_ECO_STAGE)/5_1_hold.odb
+.SECONDARY: $(CLOCK_ECO_TRUNK) $(CLOCK_ECO_ROUTED) $(CLOCK_ECO_APPLIED) $(CLOCK_ECO_HELD)
 
 .PHONY: eco-clock
 
@@ -84,12 +88,22 @@ $(CLOCK_ECO_APPLIED): $(CLOCK_ECO_ROUTED)
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_0_eco_swap ECO_PART=swap ECO_LAST=apply
 
-# Fill, final report and GDS (step 4), as in eco.mk
-$(CLOCK_ECO_STAGE)/6_final.gds: $(CLOCK_ECO_APPLIED)
-	cp $(CLOCK_ECO_STAGE)/5_1_grt.odb $(CLOCK_ECO_STAGE)/5_2_route.odb
+# Hold pads on the swapped block (step 4)
+$(CLOCK_ECO_HELD): $(CLOCK_ECO_APPLIED) flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl
+	rm -f $@ $(CLOCK_ECO_STAGE)/eco_hold.spef
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_1_hold_extract \
+	  CLOCK_ECO_INPUT=5_1_grt.odb CLOCK_ECO_SPEF=eco_hold.spef
+	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_1_hold \
+	  CLOCK_ECO_INPUT=5_1_grt.odb CLOCK_ECO_SPEF=eco_hold.spef \
+	  CLOCK_ECO_LIST=none CLOCK_ECO_OUTPUT=5_1_hold.odb CLOCK_ECO_DRC=5_hold_drc \
+	  CLOCK_ECO_PAD_NAME=eco_hold_pad CLOCK_ECO_PAD_SLACK=$(CLOCK_ECO_HOLD_TARGET)
+
+# Fill, final report and GDS (step 5), as in eco.mk
+$(CLOCK_ECO_STAGE)/6_final.gds: $(CLOCK_ECO_HELD)
+	cp $(CLOCK_ECO_HELD) $(CLOCK_ECO_STAGE)/5_2_route.odb
 	$(ORFS_CLOCK_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_CLOCK_ECO) do-finish
 	$(ORFS_CLOCK_ECO) do-gds
 	rm -f $(CLOCK_ECO_STAGE)/5_0_clock_input.odb $(CLOCK_ECO_STAGE)/5_0_clock_trunk.odb $(CLOCK_ECO_ROUTED) \
 	  $(CLOCK_ECO_STAGE)/5_0_eco_patched.odb \
-	  $(CLOCK_ECO_STAGE)/eco_clock.spef $(CLOCK_ECO_STAGE)/eco_routed.spef
+	  $(CLOCK_ECO_STAGE)/eco_clock.spef $(CLOCK_ECO_STAGE)/eco_routed.spef $(CLOCK_ECO_STAGE)/eco_hold.spef

@@ -84,12 +84,12 @@ grt: cts
 
 route: $(FLOW_STAGE)/5_route.odb
 
-# The ECO stage after routing (eco.mk) gives the final block: repair, the
-# changed nets routed, fill, the final report and the GDS. The clock ECO
-# stage on its result (clock_eco.mk, make eco-clock) is on trial and builds
-# a block of its own.
-final: eco
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(FINAL_STAGE)/6_final.def $(FLOW_WORK)/6_final.png
+# The ECO stage after routing (eco.mk) repairs the routed block and routes
+# the changed nets; the clock ECO stage on its result (clock_eco.mk) routes
+# the core_clk trunk again, trims the clock and gives the final block in
+# $(BLOCK_STAGE): fill, the final report and the GDS.
+final: eco-clock
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BLOCK_STAGE)/6_final.def $(FLOW_WORK)/6_final.png
 
 include flow/eco.mk
 include flow/clock_eco.mk

@@ -2,7 +2,7 @@
 # gate_checks.mk : scan shift and four-state netlist simulations
 # ============================================================================
 
-NETLIST ?= build/flow/results/asap7/cashmere_bwa/eco/6_final.v
+NETLIST ?= build/flow/results/asap7/cashmere_bwa/eco_clock/6_final.v
 
 .PHONY: scan-shift four-state
 

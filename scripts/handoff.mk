@@ -6,10 +6,10 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_WORK     = $(abspath $(HANDOFF_DIR))/work
 
-# The sessions read the final database in $(FINAL_STAGE) and write only
+# The sessions read the final database in $(BLOCK_STAGE) and write only
 # under $(HANDOFF_DIR).
 HANDOFF_RUN = $(ORFS) \
-  RESULTS_DIR=$(FINAL_STAGE) \
+  RESULTS_DIR=$(BLOCK_STAGE) \
   WORK_HOME=$(HANDOFF_WORK) \
   LOG_DIR=$(HANDOFF_WORK)/logs \
   REPORTS_DIR=$(HANDOFF_WORK)/reports \
@@ -54,9 +54,9 @@ views: final
 	  shift; \
 	done; \
 	exit $$status
-	cp $(FINAL_STAGE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FINAL_STAGE)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FINAL_STAGE)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(BLOCK_STAGE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(BLOCK_STAGE)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(BLOCK_STAGE)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
 	cp flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc $(HANDOFF_DIR)/
 	cp flow/clock_schedule.tcl doc/clock_schedule.rst $(HANDOFF_DIR)/
 	@$(call read_back,read_back) || { echo "views: see $(HANDOFF_WORK)/logs/read_back.log"; exit 1; }

@@ -2,7 +2,7 @@
 # layout_checks.mk : clock tree and cell-share checks of a layout
 # ============================================================================
 
-ODB         ?= build/flow/results/asap7/cashmere_bwa/eco/6_final.odb
+ODB         ?= build/flow/results/asap7/cashmere_bwa/eco_clock/6_final.odb
 METRICS_DIR ?= build/metrics
 
 # One OpenROAD session for each mode and corner, so that no session holds a

@@ -2,7 +2,7 @@
 # shift_cuts.mk : proof of the shift-mode hold cuts on a netlist
 # ============================================================================
 
-NETLIST       ?= build/flow/results/asap7/cashmere_bwa/eco/6_final.v
+NETLIST       ?= build/flow/results/asap7/cashmere_bwa/eco_clock/6_final.v
 SHIFT_SDC     := flow/sdc/cashmere_bwa_shift.sdc
 SHIFT_CUTS    := build/shift_cuts
 

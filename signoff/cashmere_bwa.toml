@@ -11,8 +11,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/cashmere_bwa/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/cashmere_bwa/eco/6_final.odb"
-gds   = "build/flow/results/asap7/cashmere_bwa/eco/6_final.gds"
+odb   = "build/flow/results/asap7/cashmere_bwa/eco_clock/6_final.odb"
+gds   = "build/flow/results/asap7/cashmere_bwa/eco_clock/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 

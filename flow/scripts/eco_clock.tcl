@@ -25,6 +25,11 @@
 #
 # Changed nets are estimated from placement and every other net keeps its
 # extraction, until the routes are extracted by the swap session.
+#
+# The hold step after the swap sessions runs this script again on their
+# block, with no list, the extraction of eco_extract.tcl and its own file
+# names (CLOCK_ECO_INPUT, CLOCK_ECO_SPEF, CLOCK_ECO_LIST, CLOCK_ECO_OUTPUT),
+# so that steps 5 to 7 alone apply.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -33,6 +38,20 @@ source $::env(PLATFORM_TCL)
 set_thread_count $::env(ECO_ROUTE_THREADS)
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Files of the session
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set input_db   [setting CLOCK_ECO_INPUT 5_0_clock_trunk.odb]
+set spef_file  [setting CLOCK_ECO_SPEF eco_clock.spef]
+set list_name  [setting CLOCK_ECO_LIST eco_clock.txt]
+set output_db  [setting CLOCK_ECO_OUTPUT 5_0_eco_routed.odb]
+set drc_report [setting CLOCK_ECO_DRC 5_clock_drc]
+set pad_name   [setting CLOCK_ECO_PAD_NAME eco_clock_hold]
 set modes   {func shift}
 set corners {slow fast}
 
@@ -104,10 +123,11 @@ proc pins_of {names} {
 foreach lib [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
   read_liberty $lib
 }
-log_cmd read_db $::env(RESULTS_DIR)/5_0_clock_trunk.odb
+log_cmd read_db $::env(RESULTS_DIR)/$input_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-log_cmd read_spef -name extracted $::env(RESULTS_DIR)/eco_clock.spef
+
+log_cmd read_spef -name extracted $::env(RESULTS_DIR)/$spef_file
 
 set ::clock_tree_built 1
 foreach mode $modes {
@@ -133,7 +153,7 @@ set trims  {}
 set delays {}
 set splits {}
 set slews  {}
-set list_file [open $::env(RESULTS_DIR)/eco_clock.txt]
+set list_file [open [expr {$list_name eq "none" ? "/dev/null" : "$::env(RESULTS_DIR)/$list_name"}]]
 while {[gets $list_file line] >= 0} {
   if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
     continue
@@ -286,7 +306,7 @@ for {set round 0} {$round < $pad_rounds && $pads < $pad_limit} {incr round} {
       break
     }
     if {[catch {insert_buffer -buffer_cell $pad_cell -load_pins $pin \
-                  -buffer_name eco_clock_hold_$pads -net_name eco_clock_hold_net_$pads} message]} {
+                  -buffer_name ${pad_name}_$pads -net_name ${pad_name}_net_$pads} message]} {
       utl::warn FLW 1029 "No delay buffer before $name: $message"
       continue
     }
@@ -363,6 +383,11 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 1031 "Cells: [dict size $before] before, [dict size $after] after; nets to route again: [dict size $touched]"
+if {[dict size $touched] == 0} {
+  log_cmd write_db $::env(RESULTS_DIR)/$output_db
+  utl::info FLW 1047 "No cell changed; block written unrouted again: $::env(RESULTS_DIR)/$output_db"
+  exit
+}
 
 # A global route of the whole block, as the flow's global-route step runs
 # it, gives the guides; the nets that keep their wires then lose theirs, so
@@ -373,7 +398,7 @@ append_env_var access_arguments dbProcessNode -db_process_node 1
 append_env_var access_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$access_arguments
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock.rpt \
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${drc_report}.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 set guided 0
 foreach net [$block getNets] {
@@ -390,7 +415,7 @@ utl::info FLW 1032 "Nets to route: $guided (nets of the changed cells: [dict siz
 if {$guided != [dict size $touched]} {
   utl::error FLW 1033 "The nets to route are not the nets of the changed cells"
 }
-log_cmd detailed_route {*}[route_arguments 5_clock_drc.rpt]
+log_cmd detailed_route {*}[route_arguments ${drc_report}.rpt]
 if {![design_is_routed]} {
   utl::error FLW 1034 "The clock ECO's detailed route left unrouted nets"
 }
@@ -421,7 +446,7 @@ proc violation_nets {report} {
 # hold pad nets and their neighbours): the nets of each violation lose
 # their wires and are routed again together, up to three rounds.
 for {set round 1} {$round <= 3} {incr round} {
-  lassign [violation_nets $::env(REPORTS_DIR)/5_clock_drc.rpt] violations nets
+  lassign [violation_nets $::env(REPORTS_DIR)/${drc_report}.rpt] violations nets
   if {$violations == 0} {
     break
   }
@@ -443,22 +468,22 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$destroyed == 0} {
     break
   }
-  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock_$round.rpt \
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${drc_report}_$round.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       $net clearGuides
     }
   }
-  file rename -force $::env(REPORTS_DIR)/5_clock_drc.rpt $::env(REPORTS_DIR)/5_clock_drc_round[expr {$round - 1}].rpt
-  log_cmd detailed_route {*}[route_arguments 5_clock_drc.rpt]
+  file rename -force $::env(REPORTS_DIR)/${drc_report}.rpt $::env(REPORTS_DIR)/${drc_report}_round[expr {$round - 1}].rpt
+  log_cmd detailed_route {*}[route_arguments ${drc_report}.rpt]
   if {![design_is_routed]} {
     utl::error FLW 1039 "Route round $round left unrouted nets"
   }
 }
-lassign [violation_nets $::env(REPORTS_DIR)/5_clock_drc.rpt] violations nets
+lassign [violation_nets $::env(REPORTS_DIR)/${drc_report}.rpt] violations nets
 if {$violations} {
   utl::error FLW 1046 "The clock ECO's routes end with $violations violations"
 }
-log_cmd write_db $::env(RESULTS_DIR)/5_0_eco_routed.odb
-utl::info FLW 1035 "Clock ECO block routed and written: $::env(RESULTS_DIR)/5_0_eco_routed.odb"
+log_cmd write_db $::env(RESULTS_DIR)/$output_db
+utl::info FLW 1035 "Clock ECO block routed and written: $::env(RESULTS_DIR)/$output_db"
