@@ -14,7 +14,8 @@
 #  3. the swap, patch and apply sessions of eco.tcl trim the routed block by
 #     threshold-voltage swaps (and slew buffers), as in the ECO stage;
 #  4. eco_extract.tcl extracts the swapped block, and eco_clock.tcl runs
-#     again on it with no list and pads the endpoints still short of hold;
+#     again on it with the list flow/clock_eco_hold.txt and pads the
+#     endpoints still short of hold;
 #  5. the stock steps fill, write the final report and stream the GDS.
 # Its block is the final block: `make final` builds it, and the hand-off
 # views, sign-off and the own checks read it from $(BLOCK_STAGE).
@@ -89,13 +90,13 @@ $(CLOCK_ECO_APPLIED): $(CLOCK_ECO_ROUTED)
 	  RUN_LOG_NAME_STEM=5_0_eco_swap ECO_PART=swap ECO_LAST=apply
 
 # Hold pads on the swapped block (step 4)
-$(CLOCK_ECO_HELD): $(CLOCK_ECO_APPLIED) flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl
+$(CLOCK_ECO_HELD): $(CLOCK_ECO_APPLIED) flow/clock_eco_hold.txt flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl
 	rm -f $@ $(CLOCK_ECO_STAGE)/eco_hold.spef
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_1_hold_extract \
 	  CLOCK_ECO_INPUT=5_1_grt.odb CLOCK_ECO_SPEF=eco_hold.spef
 	$(ORFS_CLOCK_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_1_hold \
 	  CLOCK_ECO_INPUT=5_1_grt.odb CLOCK_ECO_SPEF=eco_hold.spef \
-	  CLOCK_ECO_LIST=none CLOCK_ECO_OUTPUT=5_1_hold.odb CLOCK_ECO_DRC=5_hold_drc \
+	  CLOCK_ECO_LIST=$(CURDIR)/flow/clock_eco_hold.txt CLOCK_ECO_OUTPUT=5_1_hold.odb CLOCK_ECO_DRC=5_hold_drc \
 	  CLOCK_ECO_PAD_NAME=eco_hold_pad CLOCK_ECO_PAD_SLACK=$(CLOCK_ECO_HOLD_TARGET)
 
 # Fill, final report and GDS (step 5), as in eco.mk

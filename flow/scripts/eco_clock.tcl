@@ -153,7 +153,7 @@ set trims  {}
 set delays {}
 set splits {}
 set slews  {}
-set list_file [open [expr {$list_name eq "none" ? "/dev/null" : "$::env(RESULTS_DIR)/$list_name"}]]
+set list_file [open [expr {$list_name eq "none" ? "/dev/null" : [file join $::env(RESULTS_DIR) $list_name]}]]
 while {[gets $list_file line] >= 0} {
   if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
     continue
