@@ -78,9 +78,11 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_cells
   }
-  # repair_timing names every buffer it inserts for hold 'hold<N>', and the
-  # ECO stage its delay buffers before the endpoints left 'hold_pad_<N>'.
-  if {[regexp {^hold(_pad_)?[0-9]+$} [$inst getName]]} {
+  # repair_timing names every buffer it inserts for hold 'hold<N>', the
+  # ECO stage its delay buffers before the endpoints left 'hold_pad_<N>',
+  # and the clock ECO stage its pads 'eco_clock_hold_<N>' and
+  # 'eco_hold_pad_<N>'.
+  if {[regexp {^(hold(_pad_)?|eco_clock_hold_|eco_hold_pad_)[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
