@@ -14,9 +14,7 @@ clocks and placement parasitics. For a routed run both are the sign-off
 command's worst figures over both modes and all corners, on extracted
 parasitics. Run R20's are the ECO stage's own figures before its route, on
 the extraction of release 1.0's block with the changed nets estimated from
-placement; run R22's are the clock ECO stage's own figures before its
-route, on its extraction of run R21's block with the trunk routed again and
-the changed nets estimated from placement. Overflow and DRC are given once the stage
+placement. Overflow and DRC are given once the stage
 that measures them has run. Timing that rests on the macros' typical-only
 views is an estimate.
 
@@ -67,8 +65,7 @@ views is an estimate.
          RTL of release 1.1                         (slew and
                                                     insertion
                                                     missed)
-   R22   R21 ECO block, clock ECO     192       clock ECO       -5.0       --           +0.1    0          --    91,837 routed    r22
-         stage of ``dbed960``                       route (0
-                                                    router
-                                                    violations)
+   R22   R21 ECO block, clock ECO     192       sign-off        +12.8      0            +3.7    0          0     81,498 routed    r22
+         stage of ``dbed960`` and                   (release
+         ``fa286be``                                1.1)
    ====  ===========================  ========  ==============  =========  ===========  ======  =========  ====  ===============  ======

@@ -95,7 +95,7 @@ read-back-bad:
 
 # The port timing tables of the integration datasheet, from the read-back
 # files of the hand-off views. PORT_TIMING_NAME names the run in the tables.
-PORT_TIMING_NAME ?= run R21
+PORT_TIMING_NAME ?= release 1.1 (run R22)
 
 .PHONY: port-timing
 

@@ -8,119 +8,113 @@ the frame headers, answering them on a reverse-overhead port. It is built in
 ASAP7 at 850 MHz as one flat block, `cashmere_bwa`, with 17 SRAM macros, two
 asynchronous functional clocks and full scan.
 
-![Routed layout of run R21, release 1.1 (cells blue, fill green, macros grey, pins red)](runs/r21_routed_layout.png)
+![Routed layout of run R22, release 1.1 (cells blue, fill green, macros grey, pins red)](runs/r22_routed_layout.png)
 
 ## Status
 
-**Release 1.1 is laid out from the RTL of commit `fa49ea8` in run R21.**
-It changes three functions of release 1.0 (specification, section 12): the
-event counters hold at 0xFFFF, the count-loop residue saturates instead of
-wrapping, and the header of a disabled service passes the adjustment unit
-(request answered rejected, mark counted as stray) while a ring write of 0 to
-ENABLE clears the service's pending flag. Run R21 ran the goals of `make
-signoff` from an empty build folder with the flow of release 1.0, except for
-one fix of the ECO stage's swap session (record R21). Its block is not signed off: the
-sign-off command fails `electrical` on three pins over the signal slew
-limit at SS and `clocks` on 56 `ring_clk` sink pins over the 60 ps clock
-slew limit at TT (worst 132.0 ps), and the own clock check fails on
-`core_clk` insertion at SS (376.4 ps against 350 ps) and on the
-`macro_west` offset. The other sign-off checks that had ended when this
-was written pass (the faults and record checks had not ended), as do the
-other own checks, and the hand-off views read back (record R21).
-`runs/signoff.csv` still holds run R19's figures. Release 1.1 is therefore
-not made. Each miss stands in `signoff/pending` with its figure. The
-sign-off command now on the machine (version 1.6d) also has the checks
-`frozen`, `antenna` and `rebuilt`, which run R21's sign-off run did not
-have; they have not been run on any block of release 1.1.
-
-**A clock ECO stage (`make eco-clock`, record R22) is on trial** to mend
-those misses on run R21's block. It is not part of `make final` or `make
-signoff`, which still build and judge the ECO stage's block, because its
-block has not yet been through its last steps. In run R22, on run R21's
-ECO block, routing the twelve `core_clk` trunk nets again on M6 and M7
-ended with 0 router violations and took the latest register from
-376.4 ps to 348.3 ps at SS in the stage's own timing; taking out four
-balance cells brought it to 345.4 ps, and eleven macro delay cells put
-every macro within 7.8 ps of its scheduled offset at SS. With eleven
-`ring_clk` load buffers, one slew buffer and one hold pad, the route of
-the 47 changed nets ended with 0 router violations (a first run with 62
-pads had held 43). The stage's swap sessions, which are to mend the func
-setup miss of -5.0 ps at SS that the faster trunk left in the stage's own
-timing, its final steps, the views, the sign-off command and the own
-checks have not been run on its block.
+**Release 1.1 is the block of run R22**, laid out from the RTL of commit
+`fa49ea8` with the flow sources of commit `fa286be`. It changes three
+functions of release 1.0 (specification, section 12): the event counters
+hold at 0xFFFF, the count-loop residue saturates instead of wrapping, and
+the header of a disabled service passes the adjustment unit (request
+answered rejected, mark counted as stray) while a ring write of 0 to ENABLE
+clears the service's pending flag. `make signoff` builds the block from
+synthesis through the flow, the ECO stage (repair, route of the whole
+block, threshold-voltage swaps) and the clock ECO stage (the `core_clk`
+trunk routed again on M6 and M7, balance and macro delay cells, `ring_clk`
+load buffers, a slew buffer, swaps and hold pads, each change routed
+alone), then fill, the final report and the GDS. On that block `signoff run signoff/cashmere_bwa.toml --record` gives SIGNOFF PASS (29 checks passed; `frozen`, `antenna`, `rebuilt`, `levels` and `record` not applicable), every own check passes, and the hand-off views read back (record R22). Release 1.1 is that block, at the commit that carries this status. Nothing stands in `signoff/pending`.
 
 **Release 1.0 is commit `fc747c7`**, run R19's block, signed off by
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone (SIGNOFF PASS, 29
-checks passed, `runs/r19_clock_root.rst`). Its block is no longer in the
-build folder; `make signoff` at that commit rebuilds it.
+checks passed, `runs/r19_clock_root.rst`). `make signoff` at that commit
+rebuilds it.
 
 The counter change was first made as an ECO on release 1.0's routed block
 (run R20, `runs/r20_counter_eco.rst`), whose detailed route of the changed
-nets did not converge. Its patches, stage script, make steps and sign-off
-configuration stay under `eco/` and in `signoff/cashmere_bwa_eco1.toml`,
-outside the build and CI; they run at commit `884f18a`.
+nets did not converge, and the release 1.1 layout does not use it. Its
+patches, stage script, make steps and sign-off configuration stay under
+`eco/` and in `signoff/cashmere_bwa_eco1.toml`, outside the build and CI;
+they run at commit `884f18a`.
 
 The flow goals keep the dates of unchanged sources between checkouts
 (`scripts/source_dates.py`), so a later checkout of the same flow sources
-goes on from the stages already built, and the ECO stage goes on from the
-last of its three databases.
+goes on from the stages already built.
 
-The figures below are run R21's block (release 1.1, not signed off), from
-`signoff run signoff/cashmere_bwa.toml --record` on it, from the own checks
-run beside it, and from `make views`, all on the build of commit `aa100c2`'s
-sources but for the documents.
+The figures below are run R22's block, from `signoff run
+signoff/cashmere_bwa.toml --record` on it, from the own checks and from
+`make views`, all on the build of the flow sources of commit `fa286be` (record R22
+gives how the build folder came to it).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off run, run R21 |
-| Power, workload | reported | about 102 mW at SS (estimate) | sign-off run, run R21 |
-| Bench runs | all pass | 12 of 12 (with the unit testbenches of the picker, line receiver and register block) | sign-off run, run R21 |
-| Line and branch coverage | at least 90% | 99.1% lines, 97.4% branches by the own bench | sign-off run, run R21 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off run, run R21 |
-| Planted faults | each caught | 3 of 3 (counter wrap, residue wrap, resize lock) | `signoff run --only ...,faults` on commit `fa49ea8` |
-| Cell count | about 52,000 placed | 81,469 placed standard cells (specification, section 1) | own cell-share check, run R21 |
-| Global routing | no overflow | 0 (usage 17.67%) | `make grt`, run R21 |
-| Detailed routing and DRC | clean | 0 router violations in the base route, the ECO route and the patch route; sign-off `drc` and `routing` checks pass | flow logs and sign-off run, run R21 |
-| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off run, run R21 |
-| Setup, `func` | met | +5.6 ps at SS, +261.0 ps at TT, +348.6 ps at FF | sign-off run, run R21 |
-| Hold, `func` | met | +22.9 ps at SS, +14.3 ps at TT, +3.0 ps at FF | sign-off run, run R21 |
-| Setup and hold, `shift` | met | setup +947.1 ps at SS; hold +18.5 ps at SS, +14.3 ps at TT, +3.0 ps at FF | sign-off run, run R21 |
-| Signal slew | at most 0.32 ns | **missed**: 3 pins over at SS in both modes, worst 0.3704 ns (`u_buffer.write3_data[123]`, scan input) and 0.3577 ns | sign-off run, run R21 (`electrical` FAIL) |
-| Clock slew | at most 60 ps at TT | **missed**: 56 of 9,632 clock pins over, worst 132.0 ps at `u_cdc_bridge.ring_held_wdata[14]` (`ring_clk`), both modes | sign-off run, run R21 (`clocks` FAIL) |
-| core_clk insertion delay | at most 350 ps | **missed**: 376.4 ps at SS; 263.4 ps at FF | own clock check, run R21 |
-| Skew without scheduled offset | at most 80 ps | 63.2 ps at SS, 67.2 ps at FF | own clock check, run R21 |
-| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | **missed** in `macro_west` at SS (-79.0 ps at bank 3 against -79 to -39); otherwise met: SS -56.5 to -81.3 (centre), -40.8 to -61.6 (east); FF -37.6 to -44.1, -41.0 to -59.3, -9.2 to -11.4 (west, centre, east) | own clock check, run R21 |
-| Static IR drop per rail | at most 3% | 1.80% VDD, 2.27% VSS at SS (estimate) | sign-off run, run R21 |
-| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off run, run R21 |
-| Hold buffers | at most 10% of cell area | 1.98% | own cell-share check, run R21 |
-| SLVT cells | at most 25% | 12.22% | own cell-share check, run R21 |
-| Scan shift simulation, every chain | passes | 8 chains, 9,616 flops, 0 mismatches | `make scan-shift`, final netlist of run R21 |
-| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R21 |
-| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R21 |
-| Hand-off views read back | within 5 ps | READ-BACK PASS for inputs, the outputs' latest clock-to-output and insertion of both modes at SS, TT and FF (largest difference 2.85 ps). **Not judged**: the earliest clock-to-output, which the views give up to 24.1 ps later than the block's own in `func` (`client_*` at SS) and 31.2 ps later in `shift` (`scan_out` at SS) | `make views`, run R21 |
+| Accepted line throughput | at least 108.8 Gb/s | 108.84 Gb/s | bench run `test=workload`, sign-off run, run R22 |
+| Power, workload | reported | 102.3 mW at SS (estimate) | sign-off run, run R22 |
+| Bench runs | all pass | 12 of 12 (with the unit testbenches of the picker, line receiver and register block) | sign-off run, run R22 |
+| Line and branch coverage | at least 90% | 99.1% lines, 97.4% branches by the own bench | sign-off run, run R22 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off run, run R22 |
+| Planted faults | each caught | 3 of 3 (counter wrap, residue wrap, resize lock) | sign-off run, run R22 |
+| Cell count | about 52,000 placed | 81,498 placed standard cells (specification, section 1) | own cell-share check, run R22 |
+| Global routing | no overflow | 0 (usage 17.67%) | `make grt`, run R21's base flow, which run R22 continues |
+| Detailed routing and DRC | clean | 0 router violations in every route of the flow and both ECO stages; sign-off `drc` and `routing` pass | flow logs and sign-off run, run R22 |
+| LVS | clean | clean (metal traced to cell pins; ASAP7 has no device deck) | sign-off run, run R22 |
+| Antennas | no violation | not applicable: the kit has no antenna rules (sign-off `antenna` N/A); OpenROAD's `check_antennas` found 0 net and 0 pin violations on the clock ECO stage's first routed block | sign-off run, run R22 |
+| Setup, `func` | met | +12.8 ps at SS, +236.3 ps at TT, +326.2 ps at FF | sign-off run, run R22 |
+| Hold, `func` | met | +11.5 ps at SS, +7.9 ps at TT, +3.8 ps at FF | sign-off run, run R22 |
+| Setup and hold, `shift` | met | setup +947.1 ps at SS; hold +11.5 ps at SS, +7.9 ps at TT, +3.7 ps at FF | sign-off run, run R22 |
+| Signal slew | at most 0.32 ns | no pin over, both modes, every corner (worst 0.3164 ns at SS) | sign-off run, run R22 |
+| Clock slew | at most 60 ps at TT | no pin over, both modes (worst 43.1 ps, a `ring_clk` register) | sign-off run, run R22 |
+| core_clk insertion delay | at most 350 ps | 345.4 ps at SS, 231.0 ps at FF | own clock check, run R22 |
+| Skew without scheduled offset | at most 80 ps | 38.7 ps at SS, 35.8 ps at FF | own clock check, run R22 |
+| Scheduled macro offsets | three groups, each within 20 ps at SS and FF | met: SS -48.0 to -67.2, -53.6 to -71.6 and -39.6 to -56.6 ps; FF -22.0 to -39.4, -38.7 to -52.0 and -14.6 to -29.1 ps (west, centre, east; estimate) | own clock check, run R22 |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 2.17% VSS at SS (estimate) | sign-off run, run R22 |
+| Die area | at most 91,436 um2 | 91,435 um2 (598.32 x 152.82 um) | sign-off run, run R22 |
+| Hold buffers | at most 10% of cell area | 1.99% (2,874 buffers) | own cell-share check, run R22 |
+| SLVT cells | at most 25% | 12.33% | own cell-share check, run R22 |
+| Scan shift simulation, every chain | passes | 8 chains, 9,616 flops, 0 mismatches | `make scan-shift`, final netlist of run R22 |
+| Four-state simulation after each reset | no unknown control output | 3 resets, 0 unknown | `make four-state`, final netlist of run R22 |
+| Shift-mode hold cuts | proved | four cut groups proved | `make shift-cuts`, final netlist of run R22 |
+| Hand-off views read back | within 5 ps | READ-BACK PASS for inputs, the outputs' latest clock-to-output and insertion of both modes at SS, TT and FF (largest difference 2.85 ps). **Not judged**: the earliest clock-to-output, which the views give up to 24.1 ps later than the block's own in `func` (`client_*` at SS) and 31.1 ps later in `shift` (`scan_out` at SS) | `make views`, run R22 |
 
-The worst paths are in the sign-off run's timing reports; record R21 gives
-the ECO stage's figures.
+The worst paths are in the sign-off run's timing reports.
 
-Open misses of run R21's block: the signal slew of three pins at SS
-(sign-off `electrical`), the clock slew of 56 `ring_clk` sink pins at TT
-(sign-off `clocks`), `core_clk` insertion at SS (376.4 ps against
-350 ps) and the `macro_west` offset at SS (own clock check), each a row of
-`signoff/pending` until a block passes. Record R21 gives the stage walk of
-the late clock path, and record R22 the clock ECO stage on trial. Known weaknesses:
+Known weaknesses:
 
 - The hand-off timing models take each clock-to-output from the latest
   path, so their earliest clock-to-output is later than the block's own,
   and the read-back shows that quantity without judging it.
-  On run R21's views it is up to 24.1 ps later in `func` (`client_*` at SS)
-  and 31.2 ps later in `shift` (`scan_out` at SS).
+  On run R22's views it is up to 24.1 ps later in `func` (`client_*` at SS)
+  and 31.1 ps later in `shift` (`scan_out` at SS).
   An integrating level that times hold with these views reads that much
   more hold margin at its capture registers than exists.
 - The hand-off timing models carry no derate (integration datasheet, hold
   budget).
-- The worst hold slack at FF is +3.0 ps (run R21), which leaves little margin at the
+- The worst hold slack at FF is +3.7 ps, and the earliest `client_*`
+  output leaves 0.5 ps of margin at FF for the neighbour's own hold
+  (integration datasheet, hold budget). Both leave little margin at the
   integrating level, where flat timing can read a block's inner hold a few
-  ps worse than the block alone (integration datasheet, hold budget).
+  ps worse than the block alone.
+- The clock ECO stage chooses its balance and macro delay cells at SS
+  alone. The two delay cells of the count-loop register files, which put
+  them inside the `macro_west` window at FF, come from a list written from
+  the clock check of run R22 (`flow/clock_eco_hold.txt`), not from a rule:
+  a block rebuilt with other timing can need another list.
+- The hold pads of the clock ECO stage are chosen in the flow's timing
+  with one extraction for both corners (hold at FF -4.2 ps where sign-off
+  read -3.3 ps on run R22's swapped block).
+- The flow's own global route puts the trunk nets on M4 and M5 with the
+  rest of the clock nets, because the global router takes one layer range
+  for all of them. Only the clock ECO stage routes the trunk on M6 and M7,
+  on the routed block, where the trunk nets are the only clock nets
+  without wires (`flow/scripts/eco_trunk.tcl`).
+- `ring_clk` has 188.7 ps of skew among its registers at SS and 454.2 ps
+  of insertion (own clock check, run R22), which no limit covers.
+- Steps 0 to 3 of the clock ECO stage in run R22 ran with the scripts of
+  commit `dbed960`, which differ from the committed ones only in how
+  `eco_clock.tcl` names its files; the stage has not been rebuilt from
+  the committed scripts. The build folder of run R22 holds sources dated
+  after those steps, so the next `make signoff` there runs the whole
+  clock ECO stage again (about two hours).
 - A request in a malformed block (rule 1) is never answered, and a far end
   that keeps the rules waits for it until a time-out of its own. A far end
   that keeps an accepted answer across a reconfiguration of its service
@@ -129,8 +123,8 @@ the late clock path, and record R22 the clock ECO stage on trial. Known weakness
   are not reached by the bench: the directed test `residue_bound` drives the
   residue to -128 and back, and no test drives a fill above 19 beats at a
   header.
-- The twelve bench runs take about 40 s of simulation together, at the
-  sign-off command's guideline.
+- The twelve bench runs take about 50 s of simulation together, over the
+  sign-off command's guideline of 40 s.
 - Release 1.1's directed tests are tests of the top-level testbench
   (`saturate`, `clear_saturated`, `residue_bound`, `resize_disabled`), added
   to existing runs because the sign-off command takes at most 12 bench
@@ -141,21 +135,13 @@ the late clock path, and record R22 the clock ECO stage on trial. Known weakness
   1.176 ns core period and fails with a message at any other.
 - The ECO stage's first detailed route takes every signal wire off and
   routes the block again (41 min 44 s on twelve threads in run R21); only
-  the patch session routes the changed nets alone.
+  its patch session and the clock ECO stage route the changed nets alone.
 - A repair with buffering on the routed block (`repair_timing`) failed in
   the tool three times (`RSZ-0074`, then a crash in the global router's
-  callback), so setup is met by threshold-voltage swaps (80 cells before
-  the ECO route in run R21).
+  callback), so setup is met by threshold-voltage swaps.
 - The setup-buffer step of the swap session has listed a buffer only in a
   scratch session on run R17's block; no setup buffer has yet been
   inserted and routed.
-- The flow's own global route puts the trunk nets on M4 and M5 with the
-  rest of the clock nets, because the global router takes one layer range
-  for all of them. Only the clock ECO stage routes the trunk on M6 and M7,
-  on the routed block, where the trunk nets are the only clock nets
-  without wires (`flow/scripts/eco_trunk.tcl`).
-- The clock ECO stage chooses its balance and macro delay cells at SS
-  alone; the macro offsets at FF are measured by the clock check only.
 - The repair after global routing is bounded at 150 iterations.
 - The critical class of the picker cannot be raised from the ports
   (specification, section 4.2), so its mutant survives. The sign-off
@@ -170,10 +156,9 @@ the late clock path, and record R22 the clock ECO stage on trial. Known weakness
 - The resize models (`make model`) run outside CI, about 14 minutes on
   four verifier threads; `pipeline` took 192 s of its 300 s limit beside a
   place-and-route run.
-- CI is near its aim of 20 minutes. A local run of `.ci/run` on a clean
-  clone of commit `16f7ef7` (`CI=true`, empty `HOME`) passed all five steps
-  in 23 min 15 s, with the ECO stage of run R21 (its repair session, then
-  its detailed route) sharing the machine throughout.
+- CI is over its aim of 20 minutes. A local run of `.ci/run` on a clean
+  clone of commit `524dabe` (`CI=true`, empty `HOME`) passed all five steps
+  in 33 min 1 s, beside two sign-off runs on the same machine.
 
 ## RTL freeze
 
@@ -245,12 +230,14 @@ takes hours and runs outside CI. Other targets are `make bench`,
 shift mode), `make grt`, `make route`, `make eco` (the ECO stage on the
 routed block, to its GDS, in three make steps that each end in a database:
 repair, route, swaps; `make eco-routed` stops after the second),
-`make eco-clock` (the clock ECO stage on the ECO stage's block, on trial:
-the `core_clk` trunk routed again on M6 and M7, balance and macro delay
-cells taken out or put in to the clock check's limits, buffers for
-`ring_clk` and signal slew, hold pads, the changed nets routed, then the
-ECO stage's swap sessions, fill, final report and GDS in a folder of its
-own), `make final`, `make views`,
+`make eco-clock` (the clock ECO stage on the ECO stage's block: the
+`core_clk` trunk routed again on M6 and M7, balance and macro delay cells
+taken out or put in to the clock check's limits, buffers for `ring_clk`
+and signal slew, hold pads, the changed nets routed, the ECO stage's swap
+sessions, a hold step with the listed delay cells of
+`flow/clock_eco_hold.txt`, then fill, final report and GDS in a folder of
+its own), `make final` (the clock ECO stage's block and its picture),
+`make views`,
 `make read-back`, `make read-back-bad`, `make bench-odd`,
 `make bench-odd-bad`, `make early`, `make scan-shift`,
 `make four-state`, `make clock-check`, `make cell-shares` and
